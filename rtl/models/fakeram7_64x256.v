@@ -1,0 +1,22 @@
+// Wide SRAM model
+
+module fakeram7_64x256 (
+    output reg  [255:0] rd_out,
+    input  wire [5:0]   addr_in,
+    input  wire         we_in,
+    input  wire [255:0] wd_in,
+    input  wire         clk,
+    input  wire         ce_in
+);
+
+    reg [255:0] mem [0:63];
+
+    // Write replaces the row, read updates the output, idle holds it
+    always @(posedge clk) begin
+        if (ce_in && we_in)
+            mem[addr_in] <= wd_in;
+        if (ce_in && !we_in)
+            rd_out <= mem[addr_in];
+    end
+
+endmodule
