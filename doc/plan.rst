@@ -1,0 +1,651 @@
+Rosinweed-CFS specification
+===========================
+
+Rosinweed-CFS is the compressed receive frame store of an ultrasound
+beamformer. It holds two transmit events of 64 channels by 512 samples of 14
+bits, compressed losslessly into banks sized for 1.75:1, and returns 64 samples
+for each focal point at 1.06 GHz. The chip carries two stores, one for each
+64-element half of the aperture. What you see at the ports and registers, the
+link formats between the levels, the request format, the reset lengths and the
+ring are given in the Rosinweed-CFS interface document, and this document does
+not repeat them. It gives the structure, the timing plan and the floorplan
+behind them.
+
+Levels
+------
+
+The design is a top level with two hardened partitions. The slice is hardened
+once and placed four times, and the top instantiates it with no parameter
+override.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 8 16 30 16
+
+   * - Level
+     - Module
+     - Copies
+     - Cells (estimate)
+     - SRAMs
+     - Top routing layer
+   * - top
+     - ``cfs_top``
+     - 1
+     - 9,000 own
+     - none of its own
+     - M7
+   * - encoder
+     - ``cfs_encoder``
+     - 1
+     - 20,000
+     - 2 x ``fakeram7_64x256``
+     - M6
+   * - slice
+     - ``cfs_slice``
+     - 4
+     - 24,000
+     - 8 x ``fakeram_256x64``, 1 x ``fakeram7_64x256``
+     - M6
+
+The plan is about 125,000 cells and 38 SRAMs. The cell counts are estimates.
+The slice is the least certain, because its storage alone needs about 11,000
+flops (slots 5,376, output queue 1,792, word windows 1,536, SRAM output
+registers 768, request queue and pin registers the rest). For the sign-off
+size check the specification plans 18,000 cells for the top, 40,000 for the
+encoder and 48,000 for the slice, twice the estimates, and a synthesized level
+may reach 1.5 times that.
+
+The slice parameter ``DECODERS`` (block decoders per slice) is 6 and may be
+set from 4 to 8. After the first synthesis it is set to bring the total nearest
+125,000 cells while the steered throughput target still holds. If no setting
+does both, the throughput target stands and the planned size is corrected here.
+
+.. list-table:: First synthesis counts
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Level
+     - Cells
+     - Flops
+     - ``DECODERS``
+   * - ``cfs_top``
+     - not yet synthesized
+     - not yet synthesized
+     - 
+   * - ``cfs_encoder``
+     - not yet synthesized
+     - not yet synthesized
+     - 
+   * - ``cfs_slice``
+     - not yet synthesized
+     - not yet synthesized
+     - not yet synthesized
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 30 14 26
+
+   * - Clock
+     - Port
+     - Functional
+     - Scan shift
+     - Reaches
+   * - core
+     - ``clk``
+     - 0.943 ns (1.06 GHz)
+     - 10 ns
+     - every level
+   * - register ring
+     - ``ring_clk``
+     - 20 ns (50 MHz), asynchronous to ``clk``
+     - 10 ns
+     - every level
+
+The design has two modes. In ``func``, ``scan_en`` is 0. In ``shift``,
+``scan_en`` is 1 and both clocks run at 100 MHz. Setup uncertainty is 28 ps and
+hold uncertainty 10 ps in both modes. Setup is signed off at the slow corner
+(SS, 0.63 V, 100 C) and hold at the slow and fast corners.
+
+Register values cross between the clocks only through the ring stations, with
+a four-phase handshake over two-flop synchronizers. Every other path stays in
+one clock domain.
+
+Resets
+~~~~~~
+
+The top synchronizes ``rst_n`` into the ``clk`` domain and ``ring_rst_n`` into
+the ``ring_clk`` domain, each with a two-flop synchronizer. The synchronized
+reset then passes one distribution register in the top and the reset pin
+register of each partition. The top's own logic takes it through the same
+number of stages, and every level enters and leaves a reset in the same
+cycle. The reset leaves the pin registers four edges after the synchronizer
+first samples the change and acts at the next edge, within the six cycles that
+the interface document allows (Resets). Every reset is synchronous and active
+high below the synchronizer, because no ASAP7 scan flop has an asynchronous
+reset.
+
+Clock gating
+~~~~~~~~~~~~
+
+Each partition's clock tree starts at a root clock gate next to its clock pin,
+and each bank SRAM of a slice, with its address, data and output registers, has
+its own gate enabled by that bank's access. Only the pin registers, the ring
+station and the logic that wakes the root gate run on the free clock. The
+gather registers of the top are gated by their valid. This lets an idle slice
+or encoder stop its clock near the root.
+
+Every clock gate is opened by any of these:
+
+* its own enable,
+* the reset of its domain, so that flops behind a closed gate are reset too,
+* CONTROL.clock_force of its level,
+* ``scan_en`` on the gate's test enable.
+
+Data flow
+---------
+
+The four sample streams enter the encoder, which takes one beat of every
+stream in each cycle (16 samples). It forms residuals on entry and writes one
+256-bit row a cycle into one of its two transpose SRAMs, which alternate every
+eight sample indices. The other SRAM is read a row a cycle, so that after eight
+reads each of four lanes holds the four channel blocks of one group. Each lane
+packs its blocks into the 64-bit words of that group's stream and sends them
+over its write link to its slice, followed by the line-offset entries of every
+32-sample group and an end-of-event word.
+
+Each lane has a link queue. A 32-sample group of one lane takes 128 cycles of
+input (four beats per sample index). At the widest data its 64 blocks (channel
+0 at W = 14, channels 1 to 3 at W = 15) fill 7,808 bits, or 122 stream words,
+and 8 table words follow, 130 words in all. When the queue is full, the lane
+stops the transpose reads and ``smp_ready`` falls until it drains.
+
+A slice writes stream words into its banks and table words into its line-offset
+table. For reading, each group has a fetch engine that reads its stream's words
+once and in order into a word window. The bank arbiter grants fetches and
+encoder writes from registered requests, with no bank used twice in a cycle.
+The crossbar takes words from the bank pin edges to the windows and blocks from
+the windows to the ``DECODERS`` block decoders, which are shared by the four
+groups. Channels 1 to 3 are rebuilt from channel 0 before they are written into
+the slots, and a slot always holds 14-bit samples.
+
+The top accepts a request while it holds an output credit and every slice has
+room in its request queue, and broadcasts to each slice its 32 step bits and
+the control bits. Each slice updates its indices, waits until every sample that
+the point needs is decoded, copies the 16 samples into its output queue, frees
+the slots that no later point needs and reports the point ready. Once all four
+slices have reported a point, the top issues it, which pops the four output
+queues in the same cycle, and the gather pipeline brings the 896 bits to the
+output register with the same number of stages from every slice.
+
+Storage
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Store
+     - Size
+   * - Group stream
+     - 256 words of 64 bits (16,384 bits) for each event. The raw group is
+       4 x 512 x 14 = 28,672 bits, which gives the 1.75:1 ratio. The average
+       block may then take 64 bits, which is W = 7.5 on average.
+   * - Slice banks
+     - 1,024 words for each event (four groups), 2,048 for both events, in
+       eight banks of 256 rows.
+   * - Line-offset table
+     - 2 events x 16 groups x 16 channels x 32 bits = 16,384 bits, in 64 rows
+       of 256 bits (eight channels a row).
+   * - Slots
+     - 16 channels x 3 slots x 8 samples x 14 bits = 5,376 flops.
+   * - Output queue
+     - 8 points x 224 bits.
+
+Depths
+~~~~~~
+
+**Slots.** A point may spread the indices of a group over at most 16 samples
+above the lowest index L. The block positions that it touches run from
+``floor(L/8)`` to ``floor((L+16)/8)``, which is always exactly three positions,
+so each channel has three slots of eight samples. A spread of 17 could touch
+four positions, which is why 16 is the limit.
+
+**Request queue.** A request accepted in cycle 0 reaches the slice's pin
+register at edge 3, leaves the queue at the copy at edge 5 and is seen in the
+top through the ``rq_free`` pin register at edge 6. The top can then raise
+``req_ready`` for cycle 7. Seven requests are therefore in flight at one point
+a cycle, and the queue holds 8, which leaves one entry of margin.
+
+**Output queue.** A point enters the queue at the copy (edge 5) and leaves at
+the read into the gather pin register (edge 9). The freed entry can take the
+copy at edge 10, so five entries keep one point a cycle. The other three let a
+slice run ahead while another slice waits for a bank.
+
+**Word window.** The widest block (channel 1 to 3 at W = 15, 124 bits) can
+touch three words. The window decodes block by block and releases words as
+they are consumed, and it need not hold the nine words of a whole position.
+With up to three words in flight in the fetch (registered request and grant,
+SRAM read, SRAM output register), the window is six words deep.
+
+Latency
+~~~~~~~
+
+Latency is counted from the cycle in which a request is accepted to the cycle
+in which its ``out_valid`` is high, for a point whose samples are already
+decoded. The edges below are counted from the end of the acceptance cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Edge
+     - Register
+     - Level
+   * - 1
+     - Request register, next to the request pins
+     - top
+   * - 2
+     - Broadcast register
+     - top
+   * - 3
+     - Request pin register
+     - slice
+   * - 4
+     - Request queue and index update
+     - slice
+   * - 5
+     - Ready check and copy into the output queue
+     - slice
+   * - 6
+     - Ready pin register (``rd_ready``)
+     - slice
+   * - 7
+     - Issue decision (``iss_pop``)
+     - top
+   * - 8
+     - Issue pin register
+     - slice
+   * - 9
+     - Output queue read into the gather pin register (``ga_data``)
+     - slice
+   * - 10
+     - Gather stage
+     - top
+   * - 11
+     - Output register (``out_valid``, ``out_data``)
+     - top
+
+The slice may use up to three edges from its request pin register to its ready
+pin register (edges 4 to 6), never more. The latency is 11 cycles against the
+bound of 14. An extra request stage in the ECO revision would make it 12, so
+two cycles stay spare. The first point of a line has the same latency, because
+its line is set up before it is accepted.
+
+Throughput
+~~~~~~~~~~
+
+The steps of an unsteered line are 1 or 2, and a slice must decode up to two
+samples of every channel a cycle. Each group then finishes a block position
+(four blocks) every four cycles, which is 4 blocks a cycle for the slice
+against the 6 decoders of the plan. At the average W of 7.5 a group reads one
+word a cycle, and the four groups use 4 of the 8 bank accesses of a cycle.
+
+The workload run (``+test=workload``) prints these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 44 18
+
+   * - Figure
+     - Definition
+     - Target
+   * - ``FIGURE unsteered_points_per_1024``
+     - Accepted requests per 1,024 cycles over unsteered lines, counted in
+       each line from its first accepted request to its last.
+     - at least 1,024
+   * - ``FIGURE steered40_points_per_1024``
+     - The same over lines steered at 40 degrees.
+     - at least 960
+   * - ``FIGURE latency_cycles``
+     - The largest latency (as above) over the unsteered lines.
+     - at most 14
+
+The run also prints the line setup time of every line against the bound in
+the interface document (Lines), and the largest in-group spread of its steps.
+
+Workload geometry
+~~~~~~~~~~~~~~~~~
+
+The steps come from the geometry of one half aperture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - Value
+   * - Sampling rate fs
+     - 40 MHz
+   * - Speed of sound c
+     - 1540 m/s
+   * - Elements
+     - 64 at a pitch p of 0.15 mm, element c at ``E_c = ((c - 31.5) p, 0)``
+   * - Focal spacing d
+     - c / fs = 38.5 um along the line
+   * - Focal point n of a line
+     - ``F_n = O + n d (sin phi, cos phi)``, with its origin O on the array
+       face, phi = 0 (unsteered) or 40 degrees (steered)
+
+The delay of channel c at point n, in samples, is
+``D_c(n) = (n d + |F_n - E_c|) fs / c``, and the step of point n is
+``step = round(D_c(n)) - round(D_c(n-1))``. The line start is point 1 at start
+group G, and the index of channel c at point n is
+``32G + round(D_c(n)) - round(D_c(0))``. The steps are 1 or 2 for unsteered
+lines and 0 to 2 at 40 degrees. The formula gives an in-group spread of at
+most 12 samples for unsteered lines with their origin anywhere on the face.
+Lines steered at 40 degrees from the face reach a spread of 20 deep in the
+line, above the limit of 16, and those points return zero for the channels
+outside the window and set STATUS.spread_error.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 16 14 24
+
+   * - Macro
+     - Use
+     - Outline (um)
+     - Count
+     - Pins
+   * - ``fakeram_256x64``
+     - banks of packed blocks
+     - 16.72 x 42.0
+     - 8 per slice, 32 in all
+     - west edge, M4
+   * - ``fakeram7_64x256``
+     - transpose buffers (encoder), line-offset table (slice)
+     - 33.25 x 46.8
+     - 2 + 4
+     - west edge, M4
+
+The SRAMs are single-port. Their only timing view is typical, with a
+clock-to-output of 218 ps and setup and hold of 50 ps. Sign-off derates them by
+10% for that reason (240 ps and 55 ps). Every SRAM output is registered before
+any logic. Every timing figure that rests on this view, and every power figure
+that rests on the assumed macro power below, is an estimate.
+
+Floorplan
+---------
+
+Outlines
+~~~~~~~~
+
+Utilization is the standard-cell area, taps included and fill excluded, over
+the core area that the SRAMs leave free. It is 48% in the slice and 54% in the
+encoder. For planning, a flop counts as a scan flop (SDFHx1, 0.3645 um2) and
+any other cell as 0.08 um2. The flow repeats this arithmetic from the
+synthesized area and sets the outlines by script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Step
+     - Slice
+     - Encoder
+   * - Cells (flops + other)
+     - 11,000 + 13,000
+     - 5,000 + 15,000
+   * - Cell area
+     - 4,010 + 1,040 = 5,050 um2
+     - 1,823 + 1,200 = 3,023 um2
+   * - Free core at utilization
+     - 5,050 / 0.48 = 10,520 um2
+     - 3,023 / 0.54 = 5,597 um2
+   * - SRAM area
+     - 8 x 702.2 + 1,556.1 = 7,174 um2
+     - 2 x 1,556.1 = 3,112 um2
+   * - Outline
+     - 17,694 um2, 133.0 um square
+     - 8,709 um2, 2:1, 66.0 x 132.0 um
+
+The top is a 2:1 rectangle with its long axis east-west. The slice array is
+2 x 133.0 + 12 = 278.0 um on each side, and with a 12 um channel above and
+below it the top is 302.0 um tall and 604.0 um wide.
+
+Placement
+~~~~~~~~~
+
+The encoder stands against the west edge of the top behind the sample pins,
+centred on the middle channel of the array, with its long axis north-south.
+Its two transpose SRAMs are stacked north-south along its west side with their
+pins facing east (mirrored east-west), 93.6 um of its height. The residual,
+packing and link logic fills the strip east of them and the space north and
+south.
+
+The four slices form a 2 x 2 array east of the encoder, slices 0 and 1 in the
+north row and slices 2 and 3 in the south row. The south row is mirrored
+north-south, and no slice is mirrored east-west. The channels between the
+encoder, the slices and the east region are 12 um wide, and no channel is
+wider. The east region, from the array to the east edge, holds the top's logic.
+
+In a slice the eight banks stand in four columns of two. The first and second
+columns face each other, as do the third and fourth (the first and third are
+mirrored east-west), so that the crossbar runs in the two channels between
+facing pin edges, on M5 and M6 over the banks where needed. The SRAMs block M1
+to M4 only. The decoders, slots and output queue sit between these channels and
+the east pins, and the table beside the fetch engines.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Level
+     - Edge
+     - Pins
+   * - top
+     - west
+     - ``smp_*``
+   * - top
+     - east
+     - ``req_*`` at the north end, ``out_*``
+   * - top
+     - north
+     - ``req_*`` in the ECO revision only, above the request register
+   * - top
+     - south
+     - clocks, resets, ``ring_*``, ``scan_*``
+   * - encoder
+     - west
+     - ``smp_*``
+   * - encoder
+     - east
+     - ``wl_*``, ``ev_*``, ``buf_free``, clocks, resets, ring and scan, near
+       the middle channel
+   * - slice
+     - east, north end
+     - ``rq_*``, ``iss_pop``, ``rd_ready``, ``setup_done``, ``ga_*``,
+       ``eoe_*``
+   * - slice
+     - west, south end
+     - ``wl_*``
+   * - slice
+     - south
+     - clocks, resets, ring, ``ring_station``, scan
+
+After the mirror, every slice's clock, reset and ring pins face the middle
+channel, and so do its write-link pins. The encoder reaches the west column
+across its own channel and the east column through the middle channel. The east
+column's gather and request pins face the east region directly. The west
+column's turn north or south in the channel between the columns (M5, and M7
+over the slices) and run east in the outer channel above or below the array on
+M4 and M6.
+
+Channel tracks
+~~~~~~~~~~~~~~
+
+At the array's east edge each outer channel carries the wires of one west
+slice: 41 into it (``rq_*`` with 32 step bits, ``iss_pop``) and 231 out of it
+(``ga_*`` with 224 data bits, ``rq_free``, ``rd_ready``, ``setup_done``,
+``eoe_*``), 272 in all. M4 and M6 are the horizontal layers that the channel
+can use (M7 is vertical in ASAP7, so nothing runs east-west over a slice).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Layer
+     - Pitch
+     - Tracks in 12 um
+   * - M4
+     - 0.048 um
+     - 250
+   * - M6
+     - 0.064 um
+     - 187
+   * - Both
+     - 
+     - 437, of which 272 (62%) are used
+
+The count is checked at the first global route of the top.
+
+East region and ECO reserve
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The request register sits at the north-east corner of the east region, where
+both the east pins and the north pins of the ECO revision reach it without a
+new stage. The broadcast, credit counter, line setup, issue control and gather
+stage sit beside it, and the output register stays within a few microns of the
+east pins. The north edge keeps free pin tracks above the request register for
+the 146 request pins (14 um at two M5 pitches), and spare cells are placed in
+the east region. The east region is larger than its logic needs, because the
+top's outline follows the 2:1 slot of the chip.
+
+Port budgets
+------------
+
+Every partition input and output is registered next to its pin, and the top
+times flop to flop. The budgets are input and output delays as a share of the
+clock period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Ports
+     - Budget
+     - Reason
+   * - Core-domain ports between levels
+     - 70% in, 70% out
+     - Each partition keeps 30% (283 ps) for a pin register next to its pin.
+       Between two partitions the top wire gets the remaining 40% (377 ps),
+       enough for the write link from the encoder to the east column, the
+       longest wire between partitions. A top register gets 70% (660 ps),
+       which covers the gather wire from a west slice to the east region.
+   * - Encoder ``smp_*``
+     - 50% in, 50% out
+     - The encoder abuts the top's west pins, whose budget is 45%, and the
+       top needs only 5% for the stub. The encoder keeps 50% because its sample
+       inputs cross the transpose SRAMs to reach their registers.
+   * - Ring ports of every level
+     - 40% of 20 ns, in and out
+     - A ring hop is one register and a wire of a few hundred microns, far
+       below the 12 ns that either side keeps. The top's ring budget is reused
+       at every level, and the flat timing of the top checks the real hops.
+   * - Top ``req_valid``, ``req_data``
+     - 50% in
+     - The ECO revision's budget, closed in both revisions (see below).
+   * - Top ``out_valid``, ``out_data``, ``out_active``
+     - 52% out
+     - As above.
+
+The other ports of the top keep the specification's budgets: the sample
+streams 45%, ``req_ready`` and the ring 40%, and ``out_credit`` 42%.
+
+Power
+-----
+
+Grid and IR drop
+~~~~~~~~~~~~~~~~
+
+Partitions have rails on M1 and M2 and straps on M5 and M6, with M5 straps
+crossing the SRAMs' M4 supply pins. The top has straps on M7 to M9 and joins
+the partitions at their M6 straps. Its sources are placed where the chip's
+supply pads would feed its straps.
+
+The drops of the two levels add, so the 3% limit is split into 0.75% inside a
+partition and 2.25% at the top. A partition is fed from the top at every
+crossing of the top's straps with its M6 straps. Its drop therefore runs over
+half a strap pitch and the via stack. The top carries the current of all five
+partitions from its sources. Power is computed at the typical corner (0.7 V).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - 
+     - Slice
+     - Encoder
+     - Top
+   * - SRAM power (3 mW per 256x64, 4 mW per 64x256)
+     - 8 x 3 + 4 = 28 mW
+     - 2 x 4 = 8 mW
+     - 4 x 28 + 8 = 120 mW
+   * - SRAM current
+     - 40 mA
+     - 11 mA
+     - 171 mA
+   * - Drop allowed
+     - 0.75%, 5.25 mV
+     - 0.75%, 5.25 mV
+     - 2.25%, 15.75 mV
+
+The SRAMs alone put 1.6 W/mm2 (28 mW over 17,694 um2) under a slice, and the
+standard cells add to each of these currents.
+
+Power and Vt
+~~~~~~~~~~~~
+
+RVT is the primary flavour. SLVT is used only on paths that need it, on at most
+32% of the cells of each level. The standard-cell power with the clocks running
+and no traffic must stay at most 15% of the standard-cell power of the workload
+run, because of the probe's thermal limit in freeze. The root and bank clock
+gates are what keeps it there.
+
+Scan
+----
+
+Every flop is a scan flop. Chains are stitched by location within each level,
+8 chains on ``clk`` and 1 on ``ring_clk``, and never mix the two clocks. The
+top joins chain i of every level, in ring order (encoder, slices 0 to 3, top),
+between ``scan_in[i]`` and ``scan_out[i]``, with chain 8 on ``ring_clk``. No
+chain ends on the first stage of a synchronizer. In RTL a partition ties its
+``scan_out`` to 0 and leaves ``scan_in`` unread, and the flow stitches the
+chains.
+
+ECO revision
+------------
+
+Both revisions ship. In the ECO revision the request pins move to the north
+edge at 50% input delay and the output delay of ``out_*`` rises to 52%. All
+other pins stay. The clock tree is frozen. No clock buffer or gate may be
+added, moved or resized, and new flops join existing clock leaves and scan
+chains. At most 3% of the top's cells (about 270 at the planned 9,000) and 1%
+of each partition's cells (200 in the encoder, 240 in a slice) may be added or
+moved. SRAM placement and outlines stay fixed.
+
+The first revision already closes the top at the ECO's budgets, and the ECO
+only moves the request pins and their port buffers (about 146 cells, 1.6% of
+the top) and reroutes. Any added register stage is an RTL patch under
+``eco/`` that the build applies to a copy, and it must keep the latency within
+14 cycles. The ECO has its own sign-off configuration with the same limits, a
+table of what stays frozen and its own targets, and it reports its count of
+cells added and moved.
