@@ -179,7 +179,11 @@ first after reset. The top keeps the state of each buffer.
        slice has seen its end. Line starts on it can be accepted.
 
 A buffer returns to FREE when the point that carries the release bit is issued
-to the output. Reads always use the oldest buffer that is not FREE, which is
+to the output. A slice can report the end of an event while its buffer is still
+FILLING, because a dropped event ends on every lane at once, so the top records
+the slices' reports in FILLING and FULL alike. After a release point has been
+accepted, the next line's setup is sent only once that point has been issued,
+since the read buffer changes at that issue. Reads always use the oldest buffer that is not FREE, which is
 buffer 0 after reset and changes at each release.
 
 Compressed format
@@ -503,7 +507,9 @@ already synchronized.
      - Pulse: the last beat of the event in ``ev_buffer`` is taken.
    * - ``ev_dropped``
      - out
-     - With ``ev_done``: the event was dropped.
+     - With ``ev_done``: the event was dropped before its last beat. An
+       overflow found later shows only in the slices' ``eoe_dropped``, which
+       is what decides that a buffer reads as zeros.
    * - ``ev_buffer``
      - out
      - Buffer of ``ev_start`` or ``ev_done``.
