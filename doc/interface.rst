@@ -361,6 +361,11 @@ Resets
        crossings. ``ring_in_ready`` is low until every station is out of
        reset. Bytes in flight on the ring are lost. The core keeps running.
 
+At power-up, hold ``rst_n`` and ``ring_rst_n`` low together for at least 8
+``ring_clk`` cycles. The core side of each register crossing has no reset of
+its own, so a core reset never cuts a transfer in half, and the ring reset must
+reach the stations before the core leaves its first reset.
+
 Both resets are synchronized in the top with two-flop synchronizers, and the
 synchronized reset reaches every level through the same number of register
 stages, so that every level leaves a reset in the same cycle. A core reset
