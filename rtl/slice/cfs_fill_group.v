@@ -1,0 +1,315 @@
+// Group fetch engine and word window
+
+module cfs_fill_group #(
+    parameter GROUP = 0
+) (
+    input  wire         clk,
+    input  wire         reset,
+    input  wire         setup,
+    input  wire [3:0]   setup_group,
+    input  wire         setup_dropped,
+    input  wire [6:0]   limit,
+    input  wire [6:0]   limit_less,
+    output wire         row_request,
+    output wire [3:0]   row_wanted,
+    input  wire         row_issue,
+    input  wire [3:0]   row_issue_group,
+    input  wire         row_issue_half,
+    input  wire         row_valid,
+    input  wire [3:0]   row_group,
+    input  wire         row_half,
+    input  wire [127:0] row_data,
+    output wire         fetch_first,
+    output wire         fetch_second,
+    output wire [7:0]   fetch_word,
+    input  wire         grant_first,
+    input  wire         grant_second,
+    input  wire [7:0]   arrive,
+    input  wire [7:0]   arrive_lap,
+    input  wire [511:0] arrive_data,
+    output wire         want_one,
+    output wire         want_two,
+    input  wire [1:0]   grant_count,
+    output wire [191:0] view,
+    output wire [5:0]   view_offset,
+    output wire [3:0]   view_width_first,
+    output wire [3:0]   view_width_second,
+    output wire [11:0]  view_tag_first,
+    output wire [11:0]  view_tag_second,
+    output wire         busy
+);
+
+    localparam [0:0] HALF = GROUP >= 2;
+
+    // Line state
+    reg         started;
+    reg         need_init;
+    reg         init_go;
+    reg         ready;
+
+    // Table rows: two slots of 16 widths, slot = G mod 2
+    reg  [4:0]  next_row;
+    reg  [1:0]  row_loaded;
+    reg         row_wait;
+    reg  [63:0] widths_even;
+    reg  [63:0] widths_odd;
+
+    // Cursor: block counter, slot of its position, word, bit offset, block ends in view bits
+    reg  [8:0]  block;
+    reg  [1:0]  slot;
+    reg  [7:0]  word;
+    reg  [5:0]  offset;
+    reg  [7:0]  end_first;
+    reg  [8:0]  end_second;
+    reg  [3:0]  width_first;
+    reg  [3:0]  width_second;
+
+    // Fetch pointer and window
+    reg  [8:0]  fetch;
+    reg  [511:0] window;
+    reg  [7:0]  window_valid;
+    reg  [7:0]  window_lap;
+
+    integer i;
+
+    // Capture a table row for this group
+    wire        row_take;
+    wire [63:0] row_widths;
+    wire [13:0] row_address;
+
+    assign row_take = started & row_valid & (row_half == HALF) & (row_group == next_row[3:0]) & ~next_row[4] & ~row_loaded[next_row[0]];
+    assign row_address = row_data[13:0];
+
+    genvar k;
+    genvar c;
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : row_position
+            for (c = 0; c < 4; c = c + 1) begin : row_channel
+                assign row_widths[16*k+4*c+3:16*k+4*c] = row_data[32*c+14+4*k+3:32*c+14+4*k];
+            end
+        end
+    endgenerate
+
+    // Request the next row once its slot is free
+    wire        row_match;
+
+    assign row_request = started & ~next_row[4] & ~row_loaded[next_row[0]] & ~row_wait;
+    assign row_wanted = next_row[3:0];
+    assign row_match = row_issue & (row_issue_half == HALF) & (row_issue_group == next_row[3:0]) & ~next_row[4] & ~row_loaded[next_row[0]];
+
+    // Look up the widths two and three blocks ahead
+    wire [8:0]  block_two;
+    wire [8:0]  block_three;
+    wire [3:0]  width_two;
+    wire [3:0]  width_three;
+    wire        row_ok_two;
+    wire        row_ok_three;
+
+    assign block_two = block + 9'd2;
+    assign block_three = block + 9'd3;
+    assign width_two = block_two[4] ? widths_odd[4*block_two[3:0]+:4] : widths_even[4*block_two[3:0]+:4];
+    assign width_three = block_three[4] ? widths_odd[4*block_three[3:0]+:4] : widths_even[4*block_three[3:0]+:4];
+    assign row_ok_two = row_loaded[block_two[4]] | block_two[8];
+    assign row_ok_three = row_loaded[block_three[4]] | block_three[8];
+
+    // Check the window words that the next two blocks touch
+    // An entry counts only while its lap bit (word bit 3) matches the word the cursor expects there,
+    // so entries are never cleared when the cursor passes them.
+    wire [7:0]  entry_ok;
+    wire [2:0]  view_ok;
+    wire [1:0]  need_first;
+    wire [2:0]  need_second;
+    wire        fits_first;
+    wire        fits_second;
+
+    generate
+        for (k = 0; k < 8; k = k + 1) begin : entry
+            assign entry_ok[k] = window_valid[k] & (window_lap[k] == (word[3] ^ (k < word[2:0])));
+        end
+    endgenerate
+
+    // Rotate the window so that the cursor word comes first
+    wire [1023:0] window_twice;
+    wire [1023:0] window_turned;
+    wire [15:0]   entry_twice;
+    wire [15:0]   entry_turned;
+
+    assign window_twice = {window, window};
+    assign window_turned = window_twice >> {word[2:0], 6'd0};
+    assign view = window_turned[191:0];
+    assign entry_twice = {entry_ok, entry_ok};
+    assign entry_turned = entry_twice >> word[2:0];
+    assign view_ok = entry_turned[2:0];
+
+    assign need_first = end_first[7:6] + {1'b0, |end_first[5:0]};
+    assign need_second = end_second[8:6] + {2'b00, |end_second[5:0]};
+    assign fits_first = view_ok[0] & ((need_first < 2'd2) | view_ok[1]) & ((need_first < 2'd3) | view_ok[2]);
+    assign fits_second = (end_second <= 9'd192) & view_ok[0] & ((need_second < 3'd2) | view_ok[1]) & ((need_second < 3'd3) | view_ok[2]);
+
+    // Keep decode inside the slots that the read side has released
+    wire [6:0]  position;
+    wire        room_first;
+    wire        room_second;
+
+    assign position = block[8:2];
+    assign room_first = position < limit;
+    assign room_second = (block[1:0] == 2'd3) ? (position < limit_less) : room_first;
+
+    assign want_one = ready & fits_first & room_first & row_ok_two;
+    assign want_two = want_one & fits_second & room_second & row_ok_three;
+
+    // Describe the next two blocks for the decoders
+    wire [1:0]  slot_next;
+    wire [1:0]  channel_second;
+    wire [8:0]  block_one;
+    wire [1:0]  slot_second;
+    wire [11:0] tag_first;
+    wire [11:0] tag_second;
+
+    assign slot_next = (slot == 2'd2) ? 2'd0 : slot + 2'd1;
+    assign block_one = block + 9'd1;
+    assign channel_second = block_one[1:0];
+    assign slot_second = (block[1:0] == 2'd3) ? slot_next : slot;
+    assign tag_first = {block[7:2], slot, block[1:0], GROUP[1:0]};
+    assign tag_second = {block_one[7:2], slot_second, channel_second, GROUP[1:0]};
+
+    assign view_offset = offset;
+    assign view_width_first = width_first;
+    assign view_width_second = width_second;
+    assign view_tag_first = tag_first;
+    assign view_tag_second = tag_second;
+
+    // Advance by one block
+    wire [7:0]  one_end_first;
+    wire [8:0]  one_end_second;
+
+    assign one_end_first = {2'b00, end_first[5:0]} + {1'b0, width_second, 3'b100};
+    assign one_end_second = {1'b0, one_end_first} + {2'b00, width_two, 3'b100};
+
+    // Advance by two blocks, also used once to start the cursor
+    wire [4:0]  pair_widths;
+    wire [7:0]  two_end_first;
+    wire [8:0]  two_end_second;
+
+    assign pair_widths = {1'b0, width_two} + {1'b0, width_three} + 5'd1;
+    assign two_end_first = {2'b00, end_second[5:0]} + {1'b0, width_two, 3'b100};
+    assign two_end_second = {3'b000, end_second[5:0]} + {1'b0, pair_widths, 3'b000};
+
+    wire        step_one;
+    wire        step_two;
+    wire [8:0]  block_next;
+
+    assign step_one = ready & (grant_count == 2'd1);
+    assign step_two = init_go | (ready & (grant_count == 2'd2));
+    assign block_next = step_two ? block_two : block_one;
+
+    // Fetch words in order while the window has room
+    wire [8:0]  fetch_ahead;
+
+    assign fetch_ahead = fetch - {1'b0, word};
+    assign fetch_first = started & ~need_init & ~fetch[8] & (fetch_ahead < 9'd8) & ~(ready & block[8]);
+    assign fetch_second = fetch_first & (fetch[7:0] != 8'd255) & (fetch_ahead < 9'd7);
+    assign fetch_word = fetch[7:0];
+
+    assign busy = started & (need_init | init_go | row_request | row_wait | fetch_first | want_one);
+
+    // Line and row state
+    always @(posedge clk) begin
+        if (reset) begin
+            started <= 1'b0;
+            need_init <= 1'b0;
+            init_go <= 1'b0;
+            ready <= 1'b0;
+            next_row <= 5'd0;
+            row_loaded <= 2'b00;
+            row_wait <= 1'b0;
+        end else if (setup) begin
+            started <= ~setup_dropped;
+            need_init <= 1'b1;
+            init_go <= 1'b0;
+            ready <= 1'b0;
+            next_row <= {1'b0, setup_group};
+            row_loaded <= 2'b00;
+            row_wait <= 1'b0;
+        end else begin
+            init_go <= row_take & need_init;
+            if (row_take)
+                need_init <= 1'b0;
+            if (init_go)
+                ready <= 1'b1;
+            if (row_take)
+                next_row <= next_row + 5'd1;
+            if (row_take)
+                row_wait <= 1'b0;
+            else if (row_match)
+                row_wait <= 1'b1;
+            if (row_take)
+                row_loaded[next_row[0]] <= 1'b1;
+            if ((step_one | (ready & step_two)) & (block_next[8:4] != block[8:4]))
+                row_loaded[block[4]] <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (row_take & ~next_row[0])
+            widths_even <= row_widths;
+        if (row_take & next_row[0])
+            widths_odd <= row_widths;
+    end
+
+    // Cursor
+    always @(posedge clk) begin
+        if (row_take & need_init) begin
+            block <= {next_row[3:0], 4'd0} - 9'd2;
+            slot <= (next_row[3:0] % 3 == 0) ? 2'd2 : (next_row[3:0] % 3 == 1) ? 2'd0 : 2'd1;
+            word <= row_address[13:6];
+            end_second <= {3'b000, row_address[5:0]};
+        end else if (step_one) begin
+            block <= block_one;
+            if (block[1:0] == 2'd3)
+                slot <= slot_next;
+            word <= word + {6'd0, end_first[7:6]};
+            offset <= end_first[5:0];
+            end_first <= one_end_first;
+            end_second <= one_end_second;
+            width_first <= width_second;
+            width_second <= width_two;
+        end else if (step_two) begin
+            block <= block_two;
+            if (block[1])
+                slot <= slot_next;
+            word <= word + {5'd0, end_second[8:6]};
+            offset <= end_second[5:0];
+            end_first <= two_end_first;
+            end_second <= two_end_second;
+            width_first <= width_two;
+            width_second <= width_three;
+        end
+    end
+
+    // Fetch pointer
+    always @(posedge clk) begin
+        if (row_take & need_init)
+            fetch <= {1'b0, row_address[13:6]};
+        else if (grant_first)
+            fetch <= fetch + {7'd0, grant_second, ~grant_second};
+    end
+
+    // Window
+    always @(posedge clk) begin
+        if (reset | setup)
+            window_valid <= 8'd0;
+        else
+            window_valid <= window_valid | arrive;
+    end
+
+    always @(posedge clk) begin
+        for (i = 0; i < 8; i = i + 1) begin
+            if (arrive[i]) begin
+                window[64*i+:64] <= arrive_data[64*i+:64];
+                window_lap[i] <= arrive_lap[i];
+            end
+        end
+    end
+
+endmodule

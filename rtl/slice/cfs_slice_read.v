@@ -1,0 +1,353 @@
+// Slice read side
+
+module cfs_slice_read (
+    input  wire          clk,
+    input  wire          reset,
+    input  wire          scan_en,
+
+    input  wire          rq_valid,
+    input  wire          rq_setup,
+    input  wire          rq_line_start,
+    input  wire          rq_event,
+    input  wire [3:0]    rq_group,
+    input  wire [31:0]   rq_steps,
+    output wire          rq_free,
+    output wire          rd_ready,
+    output wire          setup_done_out,
+
+    input  wire          iss_pop,
+    output wire          ga_valid,
+    output wire [223:0]  ga_data,
+
+    output reg           setup_valid,
+    output reg           setup_event,
+    output reg  [3:0]    setup_group,
+    input  wire          setup_done,
+    output reg  [27:0]   free_position,
+    input  wire [27:0]   decoded_position,
+    input  wire [5375:0] slot_data,
+    input  wire          line_dropped,
+
+    output wire          spread_error,
+    output wire          index_end,
+    output wire          point_copied,
+    output wire          busy
+);
+
+    genvar b;
+    genvar c;
+    genvar k;
+    genvar s;
+    genvar t;
+
+    // Pipeline control: request queue, index stage, check stage
+    reg  [3:0] queue_count;
+    reg  [7:0] queue_write;
+    reg  [7:0] queue_read;
+    reg  [8:0] head_select;
+    reg        index_valid;
+    reg        check_valid;
+    reg        setup_active;
+    wire       head_setup;
+    wire       copy;
+
+    wire queue_empty = head_select[8];
+    wire head_valid = rq_valid | ~queue_empty;
+    wire check_free = ~check_valid | copy;
+    wire index_advance = index_valid & check_free;
+    wire index_free = ~index_valid | index_advance;
+    wire take_point = head_valid & ~head_setup & ~setup_active & index_free;
+    wire start_setup = head_valid & head_setup & ~setup_active & ~index_valid & ~check_valid;
+    wire setup_complete = setup_active & setup_done;
+    wire pop = take_point | start_setup;
+
+    // Select the head for the next cycle ahead, bit 8 for the pin register
+    wire [3:0] next_count = queue_count + {3'd0, rq_valid} - {3'd0, pop};
+    wire [7:0] next_read = pop ? {queue_read[6:0], queue_read[7]} : queue_read;
+    wire       next_empty = next_count == 4'd0;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            queue_count <= 4'd0;
+            queue_write <= 8'd1;
+            queue_read <= 8'd1;
+            head_select <= 9'h100;
+            index_valid <= 1'b0;
+            check_valid <= 1'b0;
+        end else begin
+            queue_count <= next_count;
+            if (rq_valid) begin
+                queue_write <= {queue_write[6:0], queue_write[7]};
+            end
+            queue_read <= next_read;
+            head_select <= {next_empty, next_read & {8{~next_empty}}};
+            index_valid <= take_point | (index_valid & ~index_advance);
+            check_valid <= index_advance | (check_valid & ~copy);
+        end
+    end
+
+    // Request queue entries, each on its own clock gate
+    // Queue and stage registers load through clock gates rather than load
+    // muxes, which saves a mux on every bit. Their data needs no reset,
+    // since the valid flags above qualify it.
+    wire [38:0] arriving = {rq_setup, rq_line_start, rq_event, rq_group, rq_steps};
+    wire [38:0] queue_entry [0:7];
+
+    generate
+        for (k = 0; k < 8; k = k + 1) begin : request
+            wire       entry_clk;
+            reg [38:0] entry;
+
+            cfs_clock_gate gate (
+                .clk         (clk),
+                .enable      (reset | (rq_valid & queue_write[k])),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                entry <= arriving;
+            end
+
+            assign queue_entry[k] = {39{head_select[k]}} & entry;
+        end
+    endgenerate
+
+    // Take an entry straight from the pin register when the queue is empty
+    wire [38:0] head = ({39{head_select[8]}} & arriving)
+                     | queue_entry[0] | queue_entry[1] | queue_entry[2] | queue_entry[3]
+                     | queue_entry[4] | queue_entry[5] | queue_entry[6] | queue_entry[7];
+    wire        head_line_start = head[37];
+    wire        head_event = head[36];
+    wire [3:0]  head_group = head[35:32];
+    wire [31:0] head_steps = head[31:0];
+
+    assign head_setup = head[38];
+
+    // Line setup
+    always @(posedge clk) begin
+        if (reset) begin
+            setup_valid <= 1'b0;
+            setup_active <= 1'b0;
+        end else begin
+            setup_valid <= start_setup;
+            setup_active <= start_setup | (setup_active & ~setup_done);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (start_setup) begin
+            setup_event <= head_event;
+            setup_group <= head_group;
+        end
+    end
+
+    // Index update, saturating at 512
+    wire         index_clk;
+    reg  [159:0] index;
+    reg          index_passed;
+    wire [159:0] next_index;
+    wire [15:0]  passed;
+
+    cfs_clock_gate index_gate (
+        .clk         (clk),
+        .enable      (reset | take_point),
+        .test_enable (scan_en),
+        .gated_clk   (index_clk)
+    );
+
+    generate
+        for (c = 0; c < 16; c = c + 1) begin : update
+            wire [1:0] step = head_steps[2 * c + 1:2 * c];
+            wire [9:0] sum = index[10 * c + 9:10 * c] + {8'd0, step};
+            wire [9:0] line_index = {1'b0, head_group, 3'b000, step};
+
+            assign next_index[10 * c + 9:10 * c] = head_line_start ? line_index : (sum[9] ? 10'd512 : sum);
+            assign passed[c] = ~head_line_start & ~index[10 * c + 9] & sum[9];
+        end
+    endgenerate
+
+    always @(posedge index_clk) begin
+        index <= next_index;
+        index_passed <= |passed;
+    end
+
+    // Window of each group
+    wire [27:0] lowest_block;
+    wire [15:0] in_window;
+    wire [3:0]  group_spread;
+
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : group
+            cfs_read_group window (
+                .index        (index[40 * k + 39:40 * k]),
+                .lowest_block (lowest_block[7 * k + 6:7 * k]),
+                .in_window    (in_window[4 * k + 3:4 * k]),
+                .spread       (group_spread[k])
+            );
+        end
+    endgenerate
+
+    // Sample select, one bit for each slot and sample
+    wire [383:0] next_select;
+
+    generate
+        for (c = 0; c < 16; c = c + 1) begin : select
+            wire [5:0] block = index[10 * c + 8:10 * c + 3];
+            wire [2:0] sample = index[10 * c + 2:10 * c];
+            wire [3:0] folded = {2'b00, block[5:4]} + {2'b00, block[3:2]} + {2'b00, block[1:0]};
+            reg  [2:0] slot;
+
+            // Slot of block p is p mod 3, and 4 is 1 mod 3
+            always @(*) begin
+                case (folded)
+                    4'd1, 4'd4, 4'd7: slot = 3'b010;
+                    4'd2, 4'd5, 4'd8: slot = 3'b100;
+                    default: slot = 3'b001;
+                endcase
+            end
+
+            for (s = 0; s < 3; s = s + 1) begin : slot_bit
+                for (t = 0; t < 8; t = t + 1) begin : sample_bit
+                    assign next_select[24 * c + 8 * s + t] = slot[s] & (sample == t);
+                end
+            end
+        end
+    endgenerate
+
+    // Check stage, loaded as the point leaves the index stage
+    wire         check_clk;
+    reg  [383:0] check_select;
+    reg  [95:0]  check_block;
+    reg  [15:0]  check_need;
+    reg          check_spread;
+    reg          check_passed;
+
+    cfs_clock_gate check_gate (
+        .clk         (clk),
+        .enable      (reset | index_advance | start_setup),
+        .test_enable (scan_en),
+        .gated_clk   (check_clk)
+    );
+
+    generate
+        for (c = 0; c < 16; c = c + 1) begin : check_block_bits
+            always @(posedge check_clk) begin
+                check_block[6 * c + 5:6 * c] <= index[10 * c + 8:10 * c + 3];
+            end
+        end
+    endgenerate
+
+    always @(posedge check_clk) begin
+        check_select <= next_select;
+        check_need <= in_window;
+        check_spread <= |group_spread;
+        check_passed <= index_passed;
+    end
+
+    // Free positions follow the point at the check stage
+    always @(posedge check_clk) begin
+        if (reset) begin
+            free_position <= 28'd0;
+        end else if (start_setup) begin
+            free_position <= {4{1'b0, head_group, 2'b00}};
+        end else begin
+            free_position <= lowest_block;
+        end
+    end
+
+    // Ready check against the decoded positions
+    reg  [3:0]  out_count;
+    wire        out_room = ~out_count[3] | iss_pop;
+    wire [15:0] decoded;
+
+    generate
+        for (c = 0; c < 16; c = c + 1) begin : ready
+            wire [6:0] position = decoded_position[7 * (c / 4) + 6:7 * (c / 4)];
+
+            assign decoded[c] = ~check_need[c] | ({1'b0, check_block[6 * c + 5:6 * c]} < position);
+        end
+    endgenerate
+
+    assign copy = check_valid & (&decoded) & out_room;
+
+    // Copy the samples, zero for ended and out-of-window channels
+    wire [223:0] copy_data;
+
+    generate
+        for (c = 0; c < 16; c = c + 1) begin : sample
+            wire         keep = check_need[c] & ~line_dropped;
+            wire [335:0] window_data;
+
+            for (s = 0; s < 3; s = s + 1) begin : slot_data_bits
+                assign window_data[112 * s + 111:112 * s] = slot_data[112 * (((c / 4) * 3 + s) * 4 + c % 4) + 111:112 * (((c / 4) * 3 + s) * 4 + c % 4)];
+            end
+
+            for (b = 0; b < 14; b = b + 1) begin : bit_select
+                wire [23:0] bit_column;
+
+                for (s = 0; s < 24; s = s + 1) begin : term
+                    assign bit_column[s] = window_data[14 * s + b];
+                end
+
+                assign copy_data[14 * c + b] = keep & (|(bit_column & check_select[24 * c + 23:24 * c]));
+            end
+        end
+    endgenerate
+
+    // Output queue entries, each on its own clock gate
+    reg  [7:0]   out_write;
+    reg  [7:0]   out_read;
+    wire [223:0] out_entry [0:7];
+
+    generate
+        for (k = 0; k < 8; k = k + 1) begin : output_entry
+            wire        entry_clk;
+            reg [223:0] entry;
+
+            cfs_clock_gate gate (
+                .clk         (clk),
+                .enable      (reset | (copy & out_write[k])),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                entry <= copy_data;
+            end
+
+            assign out_entry[k] = {224{out_read[k]}} & entry;
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (reset) begin
+            out_write <= 8'd1;
+            out_read <= 8'd1;
+            out_count <= 4'd0;
+        end else begin
+            if (copy) begin
+                out_write <= {out_write[6:0], out_write[7]};
+            end
+            if (iss_pop) begin
+                out_read <= {out_read[6:0], out_read[7]};
+            end
+            out_count <= out_count + {3'd0, copy} - {3'd0, iss_pop};
+        end
+    end
+
+    assign ga_valid = iss_pop;
+    assign ga_data = out_entry[0] | out_entry[1] | out_entry[2] | out_entry[3]
+                   | out_entry[4] | out_entry[5] | out_entry[6] | out_entry[7];
+
+    // Pulses
+    assign rd_ready = copy;
+    assign point_copied = copy;
+    assign rq_free = copy | setup_complete;
+    assign setup_done_out = setup_complete;
+    assign spread_error = copy & check_spread;
+    assign index_end = copy & check_passed;
+
+    assign busy = ~queue_empty | index_valid | check_valid | setup_active;
+
+endmodule
