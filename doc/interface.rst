@@ -172,8 +172,8 @@ first after reset. The top keeps the state of each buffer.
    * - FILLING
      - The encoder is taking the event's beats.
    * - FULL
-     - The encoder has taken the event's last beat, but a slice has not yet
-       written the event's last word.
+     - The encoder has taken the event's last beat and packed its last block,
+       but a slice has not yet written the event's last word.
    * - READABLE
      - Every slice has written the event, or the event was dropped and every
        slice has seen its end. Line starts on it can be accepted.
@@ -380,8 +380,9 @@ Register ring
 The ring is an 8-bit byte stream on ``ring_clk`` that enters at
 ``ring_in_*``, passes the stations of the encoder (station 0), slices 0 to 3
 (stations 1 to 4) and the top (station 5), in that order, and leaves at
-``ring_out_*``. Each station forwards every byte, one cycle later, changed
-only where it answers a read. Gaps between bytes are allowed.
+``ring_out_*``. Each level forwards every byte three ``ring_clk`` cycles later
+(its input pin register, its station and its output pin register), changed
+only where its station answers a read. Gaps between bytes are allowed.
 
 A frame is three bytes: a header, then the data's low and high bytes. Frames
 are counted from the end of the ring reset, so a frame must never be cut
@@ -509,7 +510,8 @@ already synchronized.
      - Pulse: an event starts filling buffer ``ev_buffer``.
    * - ``ev_done``
      - out
-     - Pulse: the last beat of the event in ``ev_buffer`` is taken.
+     - Pulse: the last beat of the event in ``ev_buffer`` is taken and every
+       lane has packed its last block.
    * - ``ev_dropped``
      - out
      - With ``ev_done``: the event was dropped before its last beat. An
@@ -537,7 +539,9 @@ the blocks of position ``4G+3`` of all four groups are packed, and after
 position 63 the last, partly filled word of each group, the table words of
 G = 15, and one end-of-event word. A lane carries at most one word a cycle,
 and the slice takes every word offered, with no back-pressure. For a dropped
-event the lanes stop at once and send only the end-of-event word.
+event the lanes stop sending stream words at once (a word already in flight
+may still be written, at a valid address of the dropped buffer), and send the
+end-of-event word once the event's last position has passed.
 
 .. list-table:: ``cfs_slice``
    :header-rows: 1
