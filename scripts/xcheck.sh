@@ -19,5 +19,5 @@ fi
 
 # Run and judge by the closing line
 echo "xcheck: running"
-vvp -n "$out/xcheck.vvp" | tee "$out/run.log"
+vvp -n "$out/xcheck.vvp" "$@" | tee "$out/run.log"
 grep -q "xcheck: PASS" "$out/run.log"

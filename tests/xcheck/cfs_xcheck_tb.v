@@ -95,7 +95,14 @@ module cfs_xcheck_tb;
         ring_rst_n = 1'b0;
 
         // Hold both resets past their minimum length
-        $display("xcheck: resets asserted");
+        // A run with +skip_reset leaves the design unreset, to show that the check can fail.
+        if ($test$plusargs("skip_reset")) begin
+            rst_n = 1'b1;
+            ring_rst_n = 1'b1;
+            $display("xcheck: resets skipped");
+        end else begin
+            $display("xcheck: resets asserted");
+        end
         repeat (8) @(posedge ring_clk);
         rst_n = 1'b1;
         ring_rst_n = 1'b1;
