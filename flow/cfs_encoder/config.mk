@@ -1,0 +1,49 @@
+# Encoder flow settings
+
+export DESIGN_NAME = cfs_encoder
+export DESIGN_NICKNAME = cfs_encoder
+export PLATFORM = asap7
+export FLOW_COMMON = flow/common
+export PARTITION_DIR = flow/cfs_encoder
+
+# Sources and constraints
+export VERILOG_FILES ?= $(sort $(wildcard rtl/encoder/*.v)) $(sort $(wildcard rtl/common/*.v))
+export SDC_FILE = $(PARTITION_DIR)/flow.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# Libraries and corners
+# RVT is the primary flavour and gives the flops and clock buffers. Repair may move paths to SLVT.
+export ASAP7_USE_VT = RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# DFFHQx4 has no scan twin. The override keeps the platform from replacing this list.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ*
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(FLOW_COMMON)/synth.tcl
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export CLOCK_GATE_MIN_FLOPS = 16
+
+# Floorplan
+export CELL_UTILIZATION = 54
+# Placement repair left the encoder's cell area unchanged, since it also removes synthesis buffers.
+export PLACE_GROWTH = 1.00
+export LOGIC_STRIP = 15
+export PRE_FLOORPLAN_TCL = $(PARTITION_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(PARTITION_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_COMMON)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/place_repair.tcl
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100

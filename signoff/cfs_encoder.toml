@@ -1,0 +1,62 @@
+include = "signoff/cfs_encoder.limits.toml"
+design = "designs/cfs_encoder.json"
+
+[files]
+synth = "build/flow/cfs_encoder/results/1_2_yosys.v"
+odb = "build/flow/cfs_encoder/results/6_final.odb"
+gds = "build/flow/cfs_encoder/results/6_final.gds"
+
+# Transpose SRAMs, with the project's own model
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.v"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["flow/cfs_encoder/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/cfs_encoder/shift.sdc"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop before placement and stitches the chains by location after it"
+
+# Port budgets, in every mode
+# Scan ports, and any port not named below, get 40% of their clock's period.
+[[timing.port]]
+name = "*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Every partition port is registered next to its pin, so a core-domain link between levels
+# gives each end 30% of the period and the top's wire the remaining 40%.
+[[timing.port]]
+name = ["wl_*", "ev_*", "buf_free", "core_reset"]
+input_pct = [0, 70]
+output_pct = [0, 70]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# The top's sample budget is 45%, and its wire to the encoder takes another 5%.
+[[timing.port]]
+name = ["smp_*"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Register ring, against ring_clk
+[[timing.port]]
+name = ["ring_*"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5

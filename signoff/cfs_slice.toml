@@ -1,0 +1,58 @@
+include = "signoff/cfs_slice.limits.toml"
+design = "designs/cfs_slice.json"
+
+[files]
+synth = "build/flow/cfs_slice/results/1_2_yosys.v"
+odb = "build/flow/cfs_slice/results/6_final.odb"
+gds = "build/flow/cfs_slice/results/6_final.gds"
+
+# SRAMs, with the project's own models
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.v"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["flow/cfs_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/cfs_slice/shift.sdc"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop before placement and stitches the chains by location after it"
+
+# Port budgets, in every mode
+# Scan ports, and any port not named below, get 40% of their clock's period.
+[[timing.port]]
+name = "*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Every partition port is registered next to its pin, so a core-domain link between levels
+# gives each end 30% of the period and the top's wire the remaining 40%.
+[[timing.port]]
+name = ["wl_*", "rq_*", "rd_ready", "setup_done", "iss_pop", "ga_*", "eoe_*", "core_reset"]
+input_pct = [0, 70]
+output_pct = [0, 70]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Register ring, against ring_clk
+[[timing.port]]
+name = ["ring_*"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
