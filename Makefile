@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-.PHONY: all ci bench model xcheck lock clean-ci
+.PHONY: all ci bench model xcheck lock ci-function ci-early function-top function-slice function-encoder
 
 all: ci
 
@@ -30,3 +30,22 @@ model:
 # Four-state reset check in Icarus
 xcheck:
 	bash scripts/xcheck.sh
+
+# Function checks of each level, for CI
+function-top:
+	signoff run signoff/cfs_top.toml --only lock,design,bench,mutants -j 4 --out build/ci/function_top
+
+function-slice:
+	signoff run signoff/cfs_slice.toml --only lock,design,bench -j 2 --out build/ci/function_slice
+
+function-encoder:
+	signoff run signoff/cfs_encoder.toml --only lock,design,bench -j 2 --out build/ci/function_encoder
+
+ci-function: function-top function-slice function-encoder
+
+# Constraints before routing: the encoder on its synthesized netlist, the top on its own
+early-encoder-synth:
+	$(MAKE) --no-print-directory -f flow/Makefile.partitions synth-encoder
+	signoff run signoff/cfs_encoder.toml --early build/flow/cfs_encoder/results/1_synth.v
+
+ci-early: early-encoder-synth early-top-synth

@@ -1,0 +1,72 @@
+Runs
+====
+
+Each row is a run that decided something. Times are the slow corner (SS,
+0.63 V, 100 C) at 0.943 ns, with scan flops, clock gates, 5% OCV and the 28 ps
+setup uncertainty in. Hold is the fast and slow corners together. A dash means
+that the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 10 9 10 8 9 6 20
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - `first-synthesis`_
+     - all
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - slice 84,314 cells, encoder 50,691, top 3,224
+   * - `encoder-place-1`_
+     - encoder
+     - placement
+     - -329.9
+     - -632,000
+     - -3.5
+     - 
+     - 
+     - 64,280 cells (first RTL)
+   * - `encoder-place-2`_
+     - encoder
+     - placement
+     - -3.2
+     - -5.6
+     - -3.5
+     - 
+     - 
+     - 96.0 x 190.1 um, 53.3%
+   * - `slice-place-1`_
+     - slice
+     - placement
+     - -105.8
+     - -126,408
+     - -7.2
+     - 
+     - 
+     - 188.8 x 189.0 um, 47.1%
+   * - `bench-1`_
+     - top
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 10 of 10 runs pass
+
+.. _first-synthesis: first-synthesis.rst
+.. _encoder-place-1: encoder-place.rst
+.. _encoder-place-2: encoder-place.rst
+.. _slice-place-1: slice-place-1.rst
+.. _bench-1: bench-1.rst
