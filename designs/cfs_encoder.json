@@ -25,6 +25,7 @@
   "bench": {
     "top": "cfs_tb",
     "files": [
+      "model/cfs_model.sv",
       "rtl/top/*.v",
       "rtl/slice/*.v",
       "tb/cfs_tb.sv"
@@ -42,7 +43,8 @@
       "+test=ring",
       "+test=resets",
       "+test=reset_min",
-      "+test=random"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -50,7 +50,8 @@
       "+test=ring",
       "+test=resets",
       "+test=reset_min",
-      "+test=random"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -285,8 +285,8 @@ normally. The store never stops for a spread error.
 Lines
 ~~~~~
 
-``req_ready`` is low after reset and after the point that carries line_end
-or release has been accepted. The store is then between lines.
+``req_ready`` is low after reset, and low in the cycle after the point that
+carries line_end or release has been accepted. The store is then between lines.
 
 Between lines, the request waiting at the port is set up as the first point
 of a line, whatever its line_start bit holds: the top sends its start group to
@@ -333,7 +333,7 @@ the next cycle even if a credit arrives. A pulse that would raise the count
 above 63 is ignored and sets STATUS.credit_error of the top.
 
 ``out_active`` rises in the first cycle after the core reset has left every
-level, and the consumer should then return one credit for each free entry of
+level, in the same cycle as ``smp_ready`` can first be high, and the consumer should then return one credit for each free entry of
 its buffer.
 
 Resets

@@ -1,5 +1,7 @@
 // Frame store reference model
 
+`timescale 1ns/1ps
+
 package cfs_model_pkg;
 
     localparam int CHANNELS = 64;

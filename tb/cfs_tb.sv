@@ -98,6 +98,11 @@ module cfs_tb;
     function automatic void fail(string message);
         $display("[%0d] ERROR %s", cycle, message);
         errors++;
+        if (errors >= 10) begin
+            $display("[%0d] stopping after %0d errors", cycle, errors);
+            $display("BENCH FAIL");
+            $finish;
+        end
     endfunction
 
     task automatic finish_run();
@@ -130,7 +135,6 @@ module cfs_tb;
     initial begin
         clk = 1'b0;
         ring_clk = 1'b0;
-        random_state = 32'h1234_5678;
         errors = 0;
         cycle = 0;
         ring_cycle = 0;
@@ -172,7 +176,6 @@ module cfs_tb;
     bit slot_dropped [EVENT_SLOTS];
     bit slot_complete [EVENT_SLOTS];
     int slot_streams_done [EVENT_SLOTS];
-    longint slot_end_cycle [EVENT_SLOTS];
     int read_order [$];
     int next_fill_buffer;
 
@@ -259,7 +262,6 @@ module cfs_tb;
     request_t request_queue [$];
     expected_t expected_queue [$];
     bit request_taken;
-    bit request_presented;
     int req_gap_percent;
     bit req_hold;
     bit req_flush;
@@ -419,6 +421,12 @@ module cfs_tb;
     longint last_out_cycle;
     longint last_accept_cycle;
     int unsteered_max_latency;
+    int credit_estimate;
+    bit line_just_ended;
+    longint stalls_without_credit [3];
+    longint stalls_with_credit [3];
+    longint req_first_ready_cycle;
+    longint req_first_accept_cycle;
 
     function automatic void compare_point(expected_t entry);
         int shown;
@@ -469,7 +477,6 @@ module cfs_tb;
                             slot_streams_done[stream_items[k][0].slot]++;
                             if (slot_streams_done[stream_items[k][0].slot] == 4) begin
                                 slot_complete[stream_items[k][0].slot] = 1'b1;
-                                slot_end_cycle[stream_items[k][0].slot] = cycle;
                             end
                         end
                         void'(stream_items[k].pop_front());
@@ -483,6 +490,26 @@ module cfs_tb;
         if (smp_ready != 0 && smp_first_ready_cycle < 0)
             smp_first_ready_cycle = cycle;
 
+        // Count stalls inside lines
+        if (monitor_enable && req_valid && !req_ready && read_state.in_line && request_queue.size() != 0) begin
+            if (credit_estimate == 0)
+                stalls_without_credit[line_kind[request_queue[0].line]]++;
+            else
+                stalls_with_credit[line_kind[request_queue[0].line]]++;
+        end
+        if (!out_active)
+            credit_estimate = 0;
+        else
+            credit_estimate = credit_estimate - (req_valid && req_ready ? 1 : 0)
+                              + (out_credit && credit_estimate < 63 ? 1 : 0);
+        if (req_ready && req_first_ready_cycle < 0)
+            req_first_ready_cycle = cycle;
+
+        // Expect req_ready low right after a line ends
+        if (monitor_enable && line_just_ended && req_ready)
+            fail("req_ready high in the cycle after a line's last point was accepted");
+        line_just_ended = 1'b0;
+
         // Requests
         if (req_valid && req_ready) begin
             request_taken = 1'b1;
@@ -491,9 +518,12 @@ module cfs_tb;
                     fail("request accepted with none offered");
                 end else begin
                     accept_request(request_queue[0]);
+                    line_just_ended = !read_state.in_line;
                     void'(request_queue.pop_front());
                 end
                 last_accept_cycle = cycle;
+                if (req_first_accept_cycle < 0)
+                    req_first_accept_cycle = cycle;
             end
         end
 
@@ -624,10 +654,6 @@ module cfs_tb;
     // ------------------------------------------------------------------
     // Resets
 
-    longint reset_fall_cycle;
-    bit core_in_reset;
-    bit ring_in_reset;
-
     function automatic void flush_core();
         monitor_enable = 1'b0;
         smp_flush = 1'b1;
@@ -662,7 +688,8 @@ module cfs_tb;
     // ------------------------------------------------------------------
     // Test steps
 
-    // Keep the steps in a class so that each is compiled once rather than at every call
+    // Keep the steps in a class. Verilator inlines every module task at each call,
+    // and the runs then grow to tens of megabytes of C++.
     class steps;
 
         // Send one frame and wait for it to leave the ring
@@ -698,33 +725,33 @@ module cfs_tb;
             end
         endtask
 
-        static task automatic ring_read(input int station, input int register, output logic [15:0] value);
+        static task automatic ring_read(input int station, input int address, output logic [15:0] value);
             bit lost;
             logic [15:0] filler;
             filler = random_word();
-            ring_frame({station[2:0], 1'b0, register[3:0]}, filler, value, lost);
+            ring_frame({station[2:0], 1'b0, address[3:0]}, filler, value, lost);
             if (lost)
-                fail($sformatf("ring read of station %0d register %0d lost", station, register));
+                fail($sformatf("ring read of station %0d register %0d lost", station, address));
         endtask
 
-        static task automatic ring_write(input int station, input int register, input logic [15:0] value);
+        static task automatic ring_write(input int station, input int address, input logic [15:0] value);
             bit lost;
             logic [15:0] response;
-            ring_frame({station[2:0], 1'b1, register[3:0]}, value, response, lost);
+            ring_frame({station[2:0], 1'b1, address[3:0]}, value, response, lost);
             if (lost)
-                fail($sformatf("ring write of station %0d register %0d lost", station, register));
+                fail($sformatf("ring write of station %0d register %0d lost", station, address));
             else if (response !== value)
                 fail($sformatf("ring write of station %0d register %0d came back changed (%04h, %04h)",
-                               station, register, value, response));
+                               station, address, value, response));
         endtask
 
-        static task automatic ring_expect(input int station, input int register, input logic [15:0] expected,
+        static task automatic ring_expect(input int station, input int address, input logic [15:0] expected,
                                    input logic [15:0] mask, input string what);
             logic [15:0] value;
-            ring_read(station, register, value);
+            ring_read(station, address, value);
             if ((value & mask) !== (expected & mask))
                 fail($sformatf("%s: station %0d register %0d reads %04h, expected %04h (mask %04h)",
-                               what, station, register, value, expected, mask));
+                               what, station, address, value, expected, mask));
         endtask
 
         // Let ring writes reach the core before reading what follows from them
@@ -738,8 +765,6 @@ module cfs_tb;
             low_at = -1;
             @(negedge clk);
             rst_n = 1'b0;
-            core_in_reset = 1'b1;
-            reset_fall_cycle = cycle;
             flush_core();
             for (int i = 0; i < length || (low_at < 0 && i < 10); i++) begin
                 if (i == length)
@@ -768,7 +793,6 @@ module cfs_tb;
                 fail($sformatf("out_active rose %0d cycles after rst_n", waited));
             end
             monitor_enable = 1'b1;
-            core_in_reset = 1'b0;
         endtask
 
         static task automatic core_reset(int length);
@@ -782,7 +806,6 @@ module cfs_tb;
             low_at = -1;
             @(negedge ring_clk);
             ring_rst_n = 1'b0;
-            ring_in_reset = 1'b1;
             ring_discard = 1'b1;
             flush_ring();
             for (int i = 0; i < length || (low_at < 0 && i < 10); i++) begin
@@ -812,7 +835,6 @@ module cfs_tb;
             end
             ring_discard = 1'b0;
             ring_rx_count = 0;
-            ring_in_reset = 1'b0;
         endtask
 
         static task automatic ring_reset(int length);
@@ -823,9 +845,10 @@ module cfs_tb;
         // Reset both domains at the start of a run
         static task automatic reset_all();
             phase("reset");
+            // Hold both resets together for over 8 ring_clk cycles, as power-up needs
             fork
-                core_reset(16);
-                ring_reset(6);
+                core_reset(220);
+                ring_reset(10);
             join
             tick(CONSUMER_ENTRIES + 4);
         endtask
@@ -1130,9 +1153,7 @@ module cfs_tb;
 
         // Wait until every queued request has left as a point
         static task automatic wait_drained(int limit = HANG_CYCLES);
-            int idle;
             longint last_progress;
-            idle = 0;
             last_progress = cycle;
             while (request_queue.size() != 0 || expected_queue.size() != 0) begin
                 tick(1);
@@ -1354,6 +1375,10 @@ module cfs_tb;
                 fail("no workload line finished");
                 finish_run();
             end
+            $display("stall cycles inside unsteered lines: %0d with no credit held, %0d with a credit held",
+                     stalls_without_credit[KIND_UNSTEERED], stalls_with_credit[KIND_UNSTEERED]);
+            $display("stall cycles inside steered lines: %0d with no credit held, %0d with a credit held",
+                     stalls_without_credit[KIND_STEERED], stalls_with_credit[KIND_STEERED]);
             figure("unsteered_points_per_1024", points[KIND_UNSTEERED] * 1024 / spans[KIND_UNSTEERED]);
             figure("steered40_points_per_1024", points[KIND_STEERED] * 1024 / spans[KIND_STEERED]);
             figure("latency_cycles", unsteered_max_latency);
@@ -1496,6 +1521,7 @@ module cfs_tb;
             queue_event(2);
             line = queue_uniform_line(0, 2, 256, 1'b0);
             line = queue_geometry_line(KIND_UNSTEERED, 0.0, 5.0, 0.0, 2, 1'b1);
+            wait_drained();
             phase("dropped event reads zeros");
             line = queue_uniform_line(0, 2, 100, 1'b0);
             line = queue_uniform_line(5, 1, 40, 1'b1);
@@ -1511,11 +1537,41 @@ module cfs_tb;
             queue_event(3);
             queue_event(4);
             line = queue_uniform_line(1, 3, 60, 1'b1);
+            wait_drained();
+            phase("next event reads normally");
             line = queue_geometry_line(KIND_STEERED, 0.0, 5.0, 40.0, 0, 1'b0);
             line = queue_uniform_line(0, 1, 300, 1'b1);
             wait_drained();
             wait_streams_idle();
             check_status("part-way");
+
+            phase("overflow on the last block of a line group");
+            // Slice 3 group 3 passes the limit with its last block at position 35
+            make_noise_event(5, 60, 6);
+            set_group_widths(5, 3, 3, 0, 31, 14, 14, 14, 13);
+            set_group_widths(5, 3, 3, 32, 35, 14, 14, 13, 13);
+            set_block(5, 3 * 16 + 12 + 3, 35, 14);
+            if (stream_bits(5, 3, 3) < STREAM_BITS + 8)
+                fail("test data: stream does not pass the limit at position 35");
+            report_event(5, "over at position 35");
+
+            // Slice 3 group 3 passes the limit with the last block of the event
+            make_noise_event(6, 60, 6);
+            set_group_widths(6, 3, 3, 0, 63, 14, 5, 5, 6);
+            set_block(6, 3 * 16 + 12 + 3, 63, 7);
+            if (stream_bits(6, 3, 3) != STREAM_BITS + 8)
+                fail("test data: stream is not one block bit over at position 63");
+            report_event(6, "over at the last block");
+            make_noise_event(7, 1000, 24);
+            queue_event(5);
+            queue_event(6);
+            queue_event(7);
+            line = queue_uniform_line(0, 2, 120, 1'b1);
+            line = queue_uniform_line(8, 1, 100, 1'b1);
+            line = queue_geometry_line(KIND_UNSTEERED, 0.0, 5.0, 0.0, 0, 1'b1);
+            wait_drained();
+            wait_streams_idle();
+            check_status("last blocks");
         endtask
 
         // ------------------------------------------------------------------
@@ -1542,7 +1598,7 @@ module cfs_tb;
 
         static task automatic run_spread();
             int line;
-            int steps [][];
+            int step_table [][];
 
             reset_all();
             make_noise_event(0, 1000, 24);
@@ -1550,39 +1606,39 @@ module cfs_tb;
 
             phase("spread of 16 then 17");
             // Channels 24 to 27 of slice 1: channel 25 runs ahead of channel 24
-            steps = new[40];
+            step_table = new[40];
             for (int n = 0; n < 40; n++) begin
-                steps[n] = new[4];
-                steps[n][0] = (n >= 1 && n <= 9) ? 0 : (n >= 10 && n <= 14) ? 3 : 1;
-                steps[n][1] = (n >= 1 && n <= 8) ? 2 : (n == 9) ? 1 : 1;
-                steps[n][2] = (n == 0) ? 0 : 1;
-                steps[n][3] = (n == 0) ? 0 : 1;
+                step_table[n] = new[4];
+                step_table[n][0] = (n >= 1 && n <= 9) ? 0 : (n >= 10 && n <= 14) ? 3 : 1;
+                step_table[n][1] = (n >= 1 && n <= 8) ? 2 : (n == 9) ? 1 : 1;
+                step_table[n][2] = (n == 0) ? 0 : 1;
+                step_table[n][3] = (n == 0) ? 0 : 1;
             end
-            line = queue_step_line(1, 40, 1'b0, 24, 4, steps);
+            line = queue_step_line(1, 40, 1'b0, 24, 4, step_table);
             wait_drained();
             check_status("spread 17");
 
             phase("channel 0 held while the others run");
-            steps = new[200];
+            step_table = new[200];
             for (int n = 0; n < 200; n++) begin
-                steps[n] = new[4];
-                steps[n][0] = 0;
-                steps[n][1] = (n == 0) ? 0 : 3;
-                steps[n][2] = (n == 0) ? 0 : 3;
-                steps[n][3] = (n == 0) ? 0 : 3;
+                step_table[n] = new[4];
+                step_table[n][0] = 0;
+                step_table[n][1] = (n == 0) ? 0 : 3;
+                step_table[n][2] = (n == 0) ? 0 : 3;
+                step_table[n][3] = (n == 0) ? 0 : 3;
             end
-            line = queue_step_line(0, 200, 1'b0, 48, 4, steps);
+            line = queue_step_line(0, 200, 1'b0, 48, 4, step_table);
             wait_drained();
             check_status("held channel 0");
 
             phase("one group past the end while another is far behind");
-            steps = new[220];
+            step_table = new[220];
             for (int n = 0; n < 220; n++) begin
-                steps[n] = new[16];
+                step_table[n] = new[16];
                 for (int i = 0; i < 16; i++)
-                    steps[n][i] = (n == 0) ? 0 : (i < 4) ? 3 : (i >= 12 && n < 150) ? 0 : 1;
+                    step_table[n][i] = (n == 0) ? 0 : (i < 4) ? 3 : (i >= 12 && n < 150) ? 0 : 1;
             end
-            line = queue_step_line(0, 220, 1'b1, 32, 16, steps);
+            line = queue_step_line(0, 220, 1'b1, 32, 16, step_table);
             make_noise_event(1, 1000, 24);
             queue_event(1);
             line = queue_uniform_line(2, 2, 100, 1'b1);
@@ -1794,6 +1850,9 @@ module cfs_tb;
                 ring_expect(s, 4, 16'h0001, 16'hffff, "CONTROL");
             make_noise_event(0, 1000, 24);
             queue_event(0);
+            while (stream_beat[0] < 200)
+                tick(1);
+            ring_expect(5, 2, 16'h0004, 16'h003c, "buffer 0 FILLING");
             line = queue_geometry_line(KIND_UNSTEERED, 0.0, 5.0, 0.0, 0, 1'b0, 60);
             line = queue_uniform_line(3, 2, 40, 1'b1);
             wait_drained();
@@ -1857,6 +1916,9 @@ module cfs_tb;
             if (smp_first_transfer_cycle != smp_first_ready_cycle)
                 fail($sformatf("%s: first beat taken at %0d, smp_ready first high at %0d", what,
                                smp_first_transfer_cycle, smp_first_ready_cycle));
+            if (req_first_accept_cycle != req_first_ready_cycle)
+                fail($sformatf("%s: first request taken at %0d, req_ready first high at %0d", what,
+                               req_first_accept_cycle, req_first_ready_cycle));
             if (first_credit_cycle != active_rise_cycle + 1)
                 fail($sformatf("%s: first credit at %0d, out_active rose at %0d", what,
                                first_credit_cycle, active_rise_cycle));
@@ -1879,6 +1941,8 @@ module cfs_tb;
                     smp_first_ready_cycle = -1;
                     smp_first_transfer_cycle = -1;
                     first_credit_cycle = -1;
+                    req_first_ready_cycle = -1;
+                    req_first_accept_cycle = -1;
                     make_noise_event(2, 1000, 24);
                     queue_event(2);
                     line = queue_uniform_line(0, 2, 100, 1'b1);
@@ -1924,6 +1988,8 @@ module cfs_tb;
                     smp_first_ready_cycle = -1;
                     smp_first_transfer_cycle = -1;
                     first_credit_cycle = -1;
+                    req_first_ready_cycle = -1;
+                    req_first_accept_cycle = -1;
                     make_noise_event(8, 1000, 24);
                     queue_event(8);
                     line = queue_uniform_line(1, 2, 100, 1'b1);
@@ -2193,6 +2259,14 @@ module cfs_tb;
         last_out_cycle = 0;
         last_accept_cycle = 0;
         unsteered_max_latency = 0;
+        credit_estimate = 0;
+        line_just_ended = 1'b0;
+        for (int kind = 0; kind < 3; kind++) begin
+            stalls_without_credit[kind] = 0;
+            stalls_with_credit[kind] = 0;
+        end
+        req_first_ready_cycle = -1;
+        req_first_accept_cycle = -1;
         ring_taken = 1'b0;
         ring_gap_percent = 0;
         ring_epoch = 0;
@@ -2203,9 +2277,6 @@ module cfs_tb;
         req_ready_cycles = 0;
         credit_with_accept = 1'b0;
         last_credit_cycle = -1;
-        core_in_reset = 1'b0;
-        ring_in_reset = 1'b0;
-        reset_fall_cycle = 0;
         setup_worst = 0;
         setup_worst_group0 = 0;
         for (int s = 0; s < EVENT_SLOTS; s++) begin
@@ -2213,7 +2284,6 @@ module cfs_tb;
             slot_dropped[s] = 1'b0;
             slot_complete[s] = 1'b0;
             slot_streams_done[s] = 0;
-            slot_end_cycle[s] = 0;
         end
         reset_model();
         flush_ring();
