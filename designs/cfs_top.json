@@ -58,7 +58,9 @@
   "model": "model/cfs_model.sv",
   "macros": [
     "fakeram_256x64",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "cfs_encoder",
+    "cfs_slice"
   ],
   "platform": "asap7",
   "flow": {

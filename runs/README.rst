@@ -55,6 +55,15 @@ that the stage did not produce the figure.
      - 
      - 
      - 188.8 x 189.0 um, 47.1%
+   * - `top-grt-1`_
+     - top
+     - global route
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 827.3 x 413.6 um
    * - `bench-1`_
      - top
      - RTL bench
@@ -70,3 +79,4 @@ that the stage did not produce the figure.
 .. _encoder-place-2: encoder-place.rst
 .. _slice-place-1: slice-place-1.rst
 .. _bench-1: bench-1.rst
+.. _top-grt-1: top-grt-1.rst

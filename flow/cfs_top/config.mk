@@ -1,0 +1,58 @@
+# Top flow settings
+
+export DESIGN_NAME = cfs_top
+export DESIGN_NICKNAME = cfs_top
+export PLATFORM = asap7
+export FLOW_COMMON = flow/common
+export TOP_DIR = flow/cfs_top
+export VIEWS_DIR ?= build/flow/cfs_top/views
+
+# Sources and constraints
+# The partitions come in as black boxes from their views, so only the top's own RTL is read.
+export VERILOG_FILES ?= $(sort $(wildcard rtl/top/*.v)) \
+  $(filter-out rtl/common/cfs_sram_%,$(sort $(wildcard rtl/common/*.v)))
+export SDC_FILE = $(TOP_DIR)/flow.sdc
+export ADDITIONAL_LEFS = $(VIEWS_DIR)/cfs_slice.lef $(VIEWS_DIR)/cfs_encoder.lef
+export ADDITIONAL_LIBS = $(VIEWS_DIR)/cfs_slice_ss.lib $(VIEWS_DIR)/cfs_encoder_ss.lib
+export ADDITIONAL_FAST_VIEWS = $(VIEWS_DIR)/cfs_slice_ff.lib $(VIEWS_DIR)/cfs_encoder_ff.lib
+
+# Libraries and corners
+# RVT is the primary flavour and gives the flops and clock buffers; repair may use SLVT.
+export ASAP7_USE_VT = RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_FAST_VIEWS)
+# DFFHQx4 has no scan twin. The override keeps the platform from replacing this list.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ*
+export LAYER_PARASITICS_FILE = $(TOP_DIR)/set_rc.tcl
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(FLOW_COMMON)/synth.tcl
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export CLOCK_GATE_MIN_FLOPS = 16
+
+# Floorplan
+export CHANNEL_WIDTH = 12
+export REGISTER_UTILIZATION = 40
+export PRE_FLOORPLAN_TCL = $(TOP_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(TOP_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export POST_MACRO_PLACE_TCL = $(TOP_DIR)/keepout.tcl
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export BUMP_PITCH = 50
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.50
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
+
+# Clock tree
+# Port budgets follow the built tree, so the constraints are read again before repair.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
+export TOP_SDC = $(SDC_FILE)

@@ -1,0 +1,8 @@
+# Timing repair after the tree
+
+# Read the constraints again with the tree built
+# Port delays count from the mean clock arrival at the registers, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+repair_timing_helper
+detailed_placement
