@@ -54,9 +54,8 @@ module cfs_fill_group #(
     reg  [63:0] widths_even;
     reg  [63:0] widths_odd;
 
-    // Cursor: block counter, slot of its position, word, bit offset, block ends in view bits
+    // Cursor: block counter, word, bit offset, block ends in view bits
     reg  [8:0]  block;
-    reg  [1:0]  slot;
     reg  [7:0]  word;
     reg  [5:0]  offset;
     reg  [7:0]  end_first;
@@ -158,20 +157,14 @@ module cfs_fill_group #(
     assign want_one = ready & fits_first & room_first & row_ok_two;
     assign want_two = want_one & fits_second & room_second & row_ok_three;
 
-    // Describe the next two blocks for the decoders
-    wire [1:0]  slot_next;
-    wire [1:0]  channel_second;
+    // Describe the next two blocks for the decoders, slot = position mod 4
     wire [8:0]  block_one;
-    wire [1:0]  slot_second;
     wire [11:0] tag_first;
     wire [11:0] tag_second;
 
-    assign slot_next = (slot == 2'd2) ? 2'd0 : slot + 2'd1;
     assign block_one = block + 9'd1;
-    assign channel_second = block_one[1:0];
-    assign slot_second = (block[1:0] == 2'd3) ? slot_next : slot;
-    assign tag_first = {block[7:2], slot, block[1:0], GROUP[1:0]};
-    assign tag_second = {block_one[7:2], slot_second, channel_second, GROUP[1:0]};
+    assign tag_first = {block[7:2], block[3:2], block[1:0], GROUP[1:0]};
+    assign tag_second = {block_one[7:2], block_one[3:2], block_one[1:0], GROUP[1:0]};
 
     assign view_offset = offset;
     assign view_width_first = width_first;
@@ -261,13 +254,10 @@ module cfs_fill_group #(
     always @(posedge clk) begin
         if (row_take & need_init) begin
             block <= {next_row[3:0], 4'd0} - 9'd2;
-            slot <= (next_row[3:0] % 3 == 0) ? 2'd2 : (next_row[3:0] % 3 == 1) ? 2'd0 : 2'd1;
             word <= row_address[13:6];
             end_second <= {3'b000, row_address[5:0]};
         end else if (step_one) begin
             block <= block_one;
-            if (block[1:0] == 2'd3)
-                slot <= slot_next;
             word <= word + {6'd0, end_first[7:6]};
             offset <= end_first[5:0];
             end_first <= one_end_first;
@@ -276,8 +266,6 @@ module cfs_fill_group #(
             width_second <= width_two;
         end else if (step_two) begin
             block <= block_two;
-            if (block[1])
-                slot <= slot_next;
             word <= word + {5'd0, end_second[8:6]};
             offset <= end_second[5:0];
             end_first <= two_end_first;

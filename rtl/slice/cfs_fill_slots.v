@@ -12,7 +12,7 @@ module cfs_fill_slots #(
     input  wire [12*DECODERS-1:0]  result_tag,
     input  wire [112*DECODERS-1:0] result,
     output reg  [6:0]              decoded_position,
-    output wire [1343:0]           slot_data
+    output wire [1791:0]           slot_data
 );
 
     localparam SINGLE = DECODERS % 2;
@@ -51,7 +51,7 @@ module cfs_fill_slots #(
     end
 
     // Rebuild channels 1 to 3 from channel 0 of the same position
-    reg  [1343:0] store;
+    reg  [1791:0] store;
     wire [1:0]   base_slot;
     wire [111:0] base_stored;
     wire [111:0] odd_base;
@@ -61,7 +61,7 @@ module cfs_fill_slots #(
     wire         pass_channel0;
 
     assign base_slot = odd_valid ? odd_tag[5:4] : even_tag[5:4];
-    assign base_stored = (base_slot == 2'd0) ? store[111:0] : (base_slot == 2'd1) ? store[559:448] : store[1007:896];
+    assign base_stored = store[448*base_slot+:112];
     assign even_rebuild = even_tag[3];
     assign pass_channel0 = even_valid & (even_tag[3:2] == 2'd0) & (odd_tag[3:2] == 2'd1);
     assign odd_base = pass_channel0 ? even_samples : base_stored;
@@ -75,12 +75,12 @@ module cfs_fill_slots #(
     endgenerate
 
     // Write the slots
-    wire [11:0]  write;
+    wire [15:0]  write;
     integer      n;
 
     genvar s;
     generate
-        for (s = 0; s < 3; s = s + 1) begin : slot
+        for (s = 0; s < 4; s = s + 1) begin : slot
             assign write[4*s] = even_valid & (even_tag[5:4] == s) & (even_tag[3:2] == 2'd0);
             assign write[4*s+1] = odd_valid & (odd_tag[5:4] == s) & (odd_tag[3:2] == 2'd1);
             assign write[4*s+2] = even_valid & (even_tag[5:4] == s) & (even_tag[3:2] == 2'd2);
@@ -89,7 +89,7 @@ module cfs_fill_slots #(
     endgenerate
 
     always @(posedge clk) begin
-        for (n = 0; n < 12; n = n + 1) begin
+        for (n = 0; n < 16; n = n + 1) begin
             if (write[n])
                 store[112*n+:112] <= (n % 2 == 0) ? even_value : odd_value;
         end

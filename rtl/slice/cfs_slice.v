@@ -1,7 +1,7 @@
 // Bank slice partition
 
 module cfs_slice #(
-    parameter DECODERS = 6
+    parameter DECODERS = 5
 ) (
     input  wire         clk,
     input  wire         ring_clk,
@@ -159,7 +159,7 @@ module cfs_slice #(
     wire          setup_done_fill;
     wire [27:0]   free_position;
     wire [27:0]   decoded_position;
-    wire [5375:0] slot_data;
+    wire [7167:0] slot_data;
     wire          line_dropped;
 
     cfs_slice_fill #(

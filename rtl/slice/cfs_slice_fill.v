@@ -22,7 +22,7 @@ module cfs_slice_fill #(
     output wire          setup_done,
     input  wire [27:0]   free_position,
     output wire [27:0]   decoded_position,
-    output wire [5375:0] slot_data,
+    output wire [7167:0] slot_data,
     output wire          line_dropped,
     output wire          busy
 );
@@ -101,7 +101,7 @@ module cfs_slice_fill #(
     generate
         for (j = 0; j < 4; j = j + 1) begin : limits
             wire [6:0] free = free_position[7*j+6:7*j];
-            assign limit_next[7*j+6:7*j] = (free > 7'd61) ? 7'd64 : free + 7'd3;
+            assign limit_next[7*j+6:7*j] = (free > 7'd60) ? 7'd64 : free + 7'd4;
             assign reached[j] = decoded_position[7*j+6:7*j] >= {1'b0, line_group, 2'b11};
         end
     endgenerate
@@ -354,7 +354,7 @@ module cfs_slice_fill #(
                 .result_tag       (result_tag),
                 .result           (result),
                 .decoded_position (decoded_position[7*j+6:7*j]),
-                .slot_data        (slot_data[1344*j+1343:1344*j])
+                .slot_data        (slot_data[1792*j+1791:1792*j])
             );
         end
     endgenerate

@@ -25,7 +25,7 @@ module cfs_slice_read (
     input  wire          setup_done,
     output reg  [27:0]   free_position,
     input  wire [27:0]   decoded_position,
-    input  wire [5375:0] slot_data,
+    input  wire [7167:0] slot_data,
     input  wire          line_dropped,
 
     output wire          spread_error,
@@ -188,36 +188,26 @@ module cfs_slice_read (
         end
     endgenerate
 
-    // Sample select, one bit for each slot and sample
-    wire [383:0] next_select;
+    // Slot and sample select, one-hot, slot = block mod 4
+    wire [63:0]  next_slot;
+    wire [127:0] next_sample;
 
     generate
         for (c = 0; c < 16; c = c + 1) begin : select
-            wire [5:0] block = index[10 * c + 8:10 * c + 3];
-            wire [2:0] sample = index[10 * c + 2:10 * c];
-            wire [3:0] folded = {2'b00, block[5:4]} + {2'b00, block[3:2]} + {2'b00, block[1:0]};
-            reg  [2:0] slot;
-
-            // Slot of block p is p mod 3, and 4 is 1 mod 3
-            always @(*) begin
-                case (folded)
-                    4'd1, 4'd4, 4'd7: slot = 3'b010;
-                    4'd2, 4'd5, 4'd8: slot = 3'b100;
-                    default: slot = 3'b001;
-                endcase
+            for (s = 0; s < 4; s = s + 1) begin : slot_bit
+                assign next_slot[4 * c + s] = index[10 * c + 4:10 * c + 3] == s;
             end
 
-            for (s = 0; s < 3; s = s + 1) begin : slot_bit
-                for (t = 0; t < 8; t = t + 1) begin : sample_bit
-                    assign next_select[24 * c + 8 * s + t] = slot[s] & (sample == t);
-                end
+            for (t = 0; t < 8; t = t + 1) begin : sample_bit
+                assign next_sample[8 * c + t] = index[10 * c + 2:10 * c] == t;
             end
         end
     endgenerate
 
     // Check stage, loaded as the point leaves the index stage
     wire         check_clk;
-    reg  [383:0] check_select;
+    reg  [63:0]  check_slot;
+    reg  [127:0] check_sample;
     reg  [95:0]  check_block;
     reg  [15:0]  check_need;
     reg          check_spread;
@@ -239,7 +229,8 @@ module cfs_slice_read (
     endgenerate
 
     always @(posedge check_clk) begin
-        check_select <= next_select;
+        check_slot <= next_slot;
+        check_sample <= next_sample;
         check_need <= in_window;
         check_spread <= |group_spread;
         check_passed <= index_passed;
@@ -277,20 +268,26 @@ module cfs_slice_read (
     generate
         for (c = 0; c < 16; c = c + 1) begin : sample
             wire         keep = check_need[c] & ~line_dropped;
-            wire [335:0] window_data;
+            wire [447:0] window_data;
 
-            for (s = 0; s < 3; s = s + 1) begin : slot_data_bits
-                assign window_data[112 * s + 111:112 * s] = slot_data[112 * (((c / 4) * 3 + s) * 4 + c % 4) + 111:112 * (((c / 4) * 3 + s) * 4 + c % 4)];
+            for (s = 0; s < 4; s = s + 1) begin : slot_data_bits
+                assign window_data[112 * s + 111:112 * s] = slot_data[112 * (((c / 4) * 4 + s) * 4 + c % 4) + 111:112 * (((c / 4) * 4 + s) * 4 + c % 4)];
             end
 
             for (b = 0; b < 14; b = b + 1) begin : bit_select
-                wire [23:0] bit_column;
+                wire [3:0] slot_bit;
 
-                for (s = 0; s < 24; s = s + 1) begin : term
-                    assign bit_column[s] = window_data[14 * s + b];
+                for (s = 0; s < 4; s = s + 1) begin : slot_pick
+                    wire [7:0] bit_column;
+
+                    for (t = 0; t < 8; t = t + 1) begin : term
+                        assign bit_column[t] = window_data[112 * s + 14 * t + b];
+                    end
+
+                    assign slot_bit[s] = |(bit_column & check_sample[8 * c + 7:8 * c]);
                 end
 
-                assign copy_data[14 * c + b] = keep & (|(bit_column & check_select[24 * c + 23:24 * c]));
+                assign copy_data[14 * c + b] = keep & (|(slot_bit & check_slot[4 * c + 3:4 * c]));
             end
         end
     endgenerate
