@@ -5,12 +5,16 @@ The plan of the frame store was worked through with concrete cases for area,
 pins, timing budgets, clocks, power and its own hazards, and each fault below
 was shown with a failing case before the plan was fixed. R1 to R17 were found
 in the first plan. S1 to S5 were found later in the slice, the request
-protocol and the top's port timing. Bench runs are named by their ``+test=``
-name, and layout checks by the run that shows them.
+protocol and the top's port timing.
+
+The last column names what checks each fix. Testbench runs are named by their
+``+test=`` name (tests/cases/README.rst), protocol models by their file in
+``model/murphi/`` (doc/models.rst), and layout runs by their record in
+``runs/``. A row that no run checks yet says so.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 9 33 18
+   :widths: 5 27 8 30 30
 
    * - #
      - Failing case
@@ -26,14 +30,18 @@ name, and layout checks by the run that shows them.
      - The line is set up while its first request waits at the port, and the
        request is accepted only when every slice reports the setup done. The
        cost shows as ``req_ready`` low, within the line setup bound.
-     - ``lines``, ``workload``
+     - ``lines`` fails a first point later than 14 cycles or a setup longer
+       than 64 cycles at every start group. ``workload`` measured a largest
+       setup of 29 cycles (bench-1). ``read_pipeline`` checks that the setup
+       target lies in the window that setup opens.
    * - R2
      - Every group stream began in bank 0, so the 16 first fetches of a line at
        group 0 queued on one bank for 16 cycles.
      - serious
      - Word a of group j is placed in bank (a mod 8 + 2j) mod 8, so the groups
        start in different banks.
-     - ``lines``
+     - ``lines`` starts a line at every group G = 0 to 15 and measures the
+       setup at group 0 (``line_setup_group0_cycles``, 29 cycles against 64).
    * - R3
      - Fetching whole blocks read every word shared by two blocks twice, about
        1.98 reads per block, so eight banks could feed only about four
@@ -41,7 +49,9 @@ name, and layout checks by the run that shows them.
      - serious
      - Each group's fetch engine reads its stream once, in order, into a word
        window.
-     - ``workload``
+     - ``workload`` throughput figures. Not yet met: bench-1 measured 917
+       unsteered and 781 steered points per 1,024 cycles against 1,024 and
+       960, and where the points wait has not been measured.
    * - R4
      - Fixed channel regions of 112 and 48 words dropped events that fit
        (channel 0 at W = 8 with the others at W = 7 uses 248 of 256 words),
@@ -49,7 +59,9 @@ name, and layout checks by the run that shows them.
      - serious
      - A four-channel group is one 256-word stream in block order, and an
        event overflows only when a group's stream passes 256 words.
-     - ``overflow``
+     - ``overflow`` reads back a group stream of exactly 16,384 bits with
+       full-scale channel 0, and checks that the same event one block bit
+       over is dropped and reads zeros.
    * - R5
      - Slots freed by the index that ran ahead of issue could be refilled
        before the older point was issued, which returned a wrong sample, and
@@ -58,7 +70,10 @@ name, and layout checks by the run that shows them.
      - A slice copies a point's 16 samples into its output queue when it
        reports the point ready, and frees slots only then. Issue pops the
        output queues.
-     - ``stall``, ``random``
+     - ``slow_slice`` (slice 1 wide and read with steps 2 and 3, so that it
+       falls behind the others) and ``random`` (seeds 1 and 2) compare every
+       point with the model. ``read_pipeline`` checks that the decoder never
+       overwrites a slot that the head point needs.
    * - R6
      - Step 0 on channel 0 with step 3 on channels 1 to 3 kept channel 0's
        slots full while the others needed its next block, and the slice hung.
@@ -66,7 +81,11 @@ name, and layout checks by the run that shows them.
      - The spread inside a group is limited to 16 samples. A larger spread
        sets spread_error and returns zero for the channels outside the window,
        and the store never stops.
-     - ``spread``
+     - ``spread`` reads a spread of 16 normally, and a spread of 17 returns
+       zero above the window and sets spread_error of slice 1 only. It also
+       holds channel 0 while channels 1 to 3 step by 3, with no hang.
+       ``read_pipeline`` covers a spread at and above the limit and checks
+       that the modelled pipeline never hangs.
    * - R7
      - With every gather and request wire in the three channels at the array's
        east edge, about 1,100 wires met 1,311 M4 and M6 tracks, nearly all in
@@ -75,31 +94,38 @@ name, and layout checks by the run that shows them.
      - Gather and request pins on the slice's east edge, the south row mirrored
        north-south, and the east column feeding the east region directly. An
        outer channel then carries 272 wires on its 437 tracks.
-     - top global route
+     - Not yet covered. The top global route, still to come, must show the
+       track count at the array's east edge.
    * - R8
      - Two ``fakeram7_64x256`` facing each other need 66.5 um, more than the
        66 um width of the encoder.
      - serious
      - The two SRAMs are stacked north-south along the encoder's west side,
        pins facing east.
-     - encoder placement
+     - encoder-place (both SRAMs stacked on the west side, pins east, in a
+       96.0 x 190.1 um die).
    * - R9
      - The slot store (5,376 flops with a wide write select), six decoders,
        the crossbar and SRAM hold buffers put a slice well over its 24,000
        planned cells.
      - serious
      - Slots hold rebuilt 14-bit samples written a group at a time. The slice
-       is counted at the first synthesis with ``DECODERS`` and the slot count
-       as levers, and the planned size is corrected if needed.
-     - first synthesis cell count, slice placement
+       was counted at the first synthesis with ``DECODERS`` and the slot count
+       as levers. ``DECODERS`` stays at 6 for throughput, and the planned size
+       is corrected to the synthesized counts.
+     - first-synthesis (slice 84,314 cells). Still open: the slice is 12,314
+       cells over its locked size bar of 72,000. slice-place-1 misses the
+       placement goal at -105.8 ps, with three fill-side path families left
+       for RTL changes.
    * - R10
      - SRAM power alone puts about 1.6 W/mm2 under a slice, so a 1.5% share
        at the top was too small, while a partition's own drop is a few tenths
        of a percent.
      - serious (estimate)
      - The 3% is split as 0.75% in a partition and 2.25% at the top, with the
-       top's sources where the supply pads feed its straps.
-     - ir at each level
+       top's sources where the supply pads feed its straps. At the placed
+       slice outline the SRAMs give about 0.8 W/mm2 (estimate).
+     - Not yet covered. No IR drop analysis has run at any level.
    * - R11
      - After an overflow the dropped event's buffer was filled by the next
        event, so the beamformer read one transmit with another's delays, and
@@ -108,7 +134,11 @@ name, and layout checks by the run that shows them.
      - A dropped event keeps its buffer and reads as zeros until released. A
        line start is accepted only when its buffer is READABLE, after every
        slice has passed its end-of-event word.
-     - ``overflow``
+     - ``overflow`` (an overflow part-way through an event, then the next
+       event reads normally, and overflows on the last block of a 32-sample
+       group and of the event). ``lines`` fails a line accepted before its
+       event's last beat. ``events`` checks that setups and points read only
+       a READABLE buffer of their own line.
    * - R12
      - ``out_credit`` and ``ring_in_valid`` had no back-pressure, so a credit
        or byte in the first cycle after a reset was lost, and a core reset
@@ -117,76 +147,103 @@ name, and layout checks by the run that shows them.
      - The credit count resets to 0, and the consumer returns its free entries
        after ``out_active`` rises. ``ring_in_ready`` stays low until every
        station is out of reset.
-     - ``resets``, ``credits``, ``ring``
+     - ``resets`` (each reset alone and both in traffic, with the beat,
+       request, ring byte and credit at each port taken in the first cycle
+       that its ready or ``out_active`` is high again), ``credits`` (credits
+       ignored while ``out_active`` is low), ``reset_min``. ``read_pipeline``
+       checks that credits are conserved.
    * - R13
      - Reading a table row once per channel and group saturated the table's
        single port at step 3.
      - minor
      - One row holds eight channels of two groups for 32 samples and is read
        once by the fetch engines.
-     - ``workload``
+     - ``workload`` steered figure. Not yet met: 781 against 960 (bench-1),
+       and the cause of the shortfall has not been measured.
    * - R14
      - A synchronous reset does not reach flops behind a closed root clock
        gate.
      - minor
      - A reset forces every clock gate of its domain open.
-     - ``resets``
+     - ``resets`` and ``reset_min`` (resets at their minimum lengths after
+       random traffic, with every register's reset value checked). The
+       four-state check (``scripts/xcheck.sh``) shows no unknown control
+       output after reset from an unknown start.
    * - R15
      - The top could mark an event full while its last words were still on a
        write link.
      - minor
      - An end-of-event word follows the last word on each lane, and the event
        is READABLE only once every slice has passed it.
-     - ``lines``
+     - ``lines`` offers a line start while the last beats of its event are
+       taken. ``events`` checks that a READABLE buffer has every slice's
+       end-of-event word and no word still on a lane.
    * - R16
      - Configuration copied into the core domain went back to its defaults on a
        core reset while the ring still read the old values.
      - minor
      - Configuration lives only in the core domain, and ring reads return it.
-     - ``ring``, ``resets``
+     - ``ring`` reads every station after a core reset alone (reset values)
+       and after a ring reset alone (SCRATCH kept). ``reset_min`` resets the
+       core across ring writes and reads.
    * - R17
      - An extra request register stage in the ECO (145 flops and the moved
        port buffers) is more than 3% of the top's 9,000 cells.
      - minor
      - The request register is placed at the north-east corner from the first
        floorplan, in reach of both the east and the north pins.
-     - ECO cell count
+     - Not yet covered. The top is not placed and the ECO is not built. At
+       the top's first synthesis estimate of 3,224 cells, 3% is about 97
+       cells, fewer than the 146 request port buffers that the ECO moves.
    * - S1
      - The widest legal position (channel 0 at W = 14, channels 1 to 3 at
        W = 15) is 488 bits over up to nine words, more than a group's word
        window holds, so the slice could wait for words forever.
      - serious
-     - The window decodes block by block and releases words as they are
-       consumed. Channel 0's samples are kept until channels 1 to 3 are
-       rebuilt.
-     - ``wide``
+     - The fill side decodes block by block, and the eight-word window
+       releases words as its cursor passes them. Channel 0's samples are kept
+       until channels 1 to 3 are rebuilt.
+     - The fill side's unit test, run before integration and not kept in the
+       repository, decoded the widest position in every group. ``overflow``
+       reads back W = 14 and 15 blocks at one position, and ``slow_slice``
+       reads an event at W = 14 and 15 for samples 0 to 255 in every group.
    * - S2
      - The write link's budget left out the line-offset words. At the widest
        data a lane must send 130 words in 128 cycles, and words would be lost.
      - serious
-     - Each lane has a link queue. A full queue stops the transpose reads and
-       drops ``smp_ready``.
-     - ``wide``
+     - A lane has no separate link queue. A full lane pipeline stalls the
+       transpose reads and lowers ``smp_ready`` until it catches up.
+     - ``slow_slice`` sends the W = 14 and 15 event at full input rate and
+       compares every point with the model, so a lost word fails it. The run
+       prints whether ``smp_ready`` fell but does not fail on it.
    * - S3
      - Because ``req_ready`` is registered, the store could not refuse a line
        start that came right after a point, and had no way to set it up.
      - serious
-     - Accepting a point with line_end or release drops ``req_ready``. Between
-       lines the waiting request is set up as a line start. A line start
-       inside a line is taken as an ordinary point and sets protocol_error.
-     - ``protocol``, ``lines``
+     - Accepting a point with line_end or release lowers the registered
+       ``req_ready``. Between lines the waiting request is set up as a line
+       start. A line start inside a line is taken as an ordinary point and
+       sets protocol_error.
+     - ``lines`` fails when ``req_ready`` is high in the cycle after a line's
+       last point is accepted, and checks a line start inside a line and a
+       first request with line_start low (protocol_error). ``read_pipeline``
+       models the registered ``req_ready`` and the setup between lines.
    * - S4
      - A first revision closed only to 42% output delay cannot reach 52% in
        the ECO, where the clock tree may not change.
      - serious
-     - The first revision's top is closed with outputs at 52% and requests at
-       50% input delay, tighter than the locked budgets, and the output
-       register sits at the east pins.
-     - top timing of both revisions
+     - The first revision's top is constrained with requests at 50% input
+       delay and outputs at 52% (``flow/cfs_top/func.sdc``), tighter than the
+       locked budgets, and the output register drives the east pins directly.
+     - Not yet covered. The top is not placed, so neither budget has been
+       timed.
    * - S5
      - A step past sample 511 had no defined result, and the channel could
        hold a point back forever.
      - serious
-     - The index stops at 512, the channel returns zero for the rest of the
-       line and never holds a point back.
-     - ``endindex``
+     - The index saturates at 512, the channel returns zero for the rest of
+       the line and never holds a point back.
+     - ``spread`` steps channels 1 to 3 past 511 while channel 0 is held, and
+       runs one group past 511 while another group of the slice stays far
+       behind, with index_end checked against the model. ``read_pipeline``
+       covers one channel ended while the other is live.

@@ -20,66 +20,74 @@ override.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 8 16 30 16
+   :widths: 14 18 10 38 20
 
    * - Level
      - Module
      - Copies
-     - Cells (estimate)
      - SRAMs
      - Top routing layer
    * - top
      - ``cfs_top``
      - 1
-     - 9,000 own
      - none of its own
      - M7
    * - encoder
      - ``cfs_encoder``
      - 1
-     - 20,000
      - 2 x ``fakeram7_64x256``
      - M6
    * - slice
      - ``cfs_slice``
      - 4
-     - 24,000
      - 8 x ``fakeram_256x64``, 1 x ``fakeram7_64x256``
      - M6
 
-The plan is about 125,000 cells and 38 SRAMs. The cell counts are estimates.
-The slice is the least certain, because its storage alone needs about 11,000
-flops (slots 5,376, output queue 1,792, word windows 1,536, SRAM output
-registers 768, request queue and pin registers the rest). For the sign-off
-size check the specification plans 18,000 cells for the top, 40,000 for the
-encoder and 48,000 for the slice, twice the estimates, and a synthesized level
-may reach 1.5 times that.
+The first plan counted about 125,000 cells (top 9,000, encoder 20,000, slice
+24,000). The first synthesis gives about 391,000 cells and 38 SRAMs for the
+store (four slices, the encoder and the top's own cells), so the planned size
+is corrected to the counts in the table below. The top's count is a Yosys
+mapping with the partitions as black boxes, before port buffers and repair, and
+is an estimate. The flops explain most of the growth. A slice holds 5,404 flops
+of slots, 3,048 of decoder pipelines, 2,905 of group windows and 1,792 of
+output queue, and an encoder lane about 2,800.
+
+The sign-off size check keeps its locked figures: 18,000 cells for the top,
+40,000 for the encoder and 48,000 for the slice, and a synthesized level may
+reach 1.5 times that (27,000, 60,000 and 72,000). The slice is over its bar by
+12,314 cells, and this stays open as ``cfs_slice:size`` until the fill side is
+made smaller.
 
 The slice parameter ``DECODERS`` (block decoders per slice) is 6 and may be
-set from 4 to 8. After the first synthesis it is set to bring the total nearest
-125,000 cells while the steered throughput target still holds. If no setting
-does both, the throughput target stands and the planned size is corrected here.
+set from 4 to 8. At 4 the fill side loses about 9,400 generic cells, but its
+decode rate falls to 0.21 to 0.24 block positions a cycle for each group, below
+the 0.25 that two samples a cycle need. The throughput target stands, so
+``DECODERS`` stays at 6.
 
 .. list-table:: First synthesis counts
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 20 20 20 20 20
 
    * - Level
      - Cells
      - Flops
+     - Clock gates
      - ``DECODERS``
-   * - ``cfs_top``
-     - not yet synthesized
-     - not yet synthesized
+   * - ``cfs_top`` (own, estimate)
+     - 3,224
+     - 2,358
+     - 10
      - 
    * - ``cfs_encoder``
-     - not yet synthesized
-     - not yet synthesized
+     - 50,691
+     - 11,469
+     - 125
      - 
    * - ``cfs_slice``
-     - not yet synthesized
-     - not yet synthesized
-     - not yet synthesized
+     - 84,314
+     - 15,786
+     - 165
+     - 6
 
 Clocks and modes
 ----------------
@@ -156,16 +164,20 @@ packs its blocks into the 64-bit words of that group's stream and sends them
 over its write link to its slice, followed by the line-offset entries of every
 32-sample group and an end-of-event word.
 
-Each lane has a link queue. A 32-sample group of one lane takes 128 cycles of
-input (four beats per sample index). At the widest data its 64 blocks (channel
-0 at W = 14, channels 1 to 3 at W = 15) fill 7,808 bits, or 122 stream words,
-and 8 table words follow, 130 words in all. When the queue is full, the lane
-stops the transpose reads and ``smp_ready`` falls until it drains.
+A lane has no link queue. Its merge stage feeds the lane's output pin register
+directly, and a block that fills two words holds the lane pipeline for one
+cycle. A 32-sample group of one lane takes 128 cycles of input (four beats per
+sample index). At the widest data its 64 blocks (channel 0 at W = 14, channels
+1 to 3 at W = 15) fill 7,808 bits, or 122 stream words, and 8 table words
+follow, 130 words in all, more than the lane can send in that time. A lane
+that falls behind stalls the transpose reads, and ``smp_ready`` falls until the
+lane catches up, so no word is lost.
 
 A slice writes stream words into its banks and table words into its line-offset
 table. For reading, each group has a fetch engine that reads its stream's words
-once and in order into a word window. The bank arbiter grants fetches and
-encoder writes from registered requests, with no bank used twice in a cycle.
+once and in order into a word window of eight words. The bank arbiter grants
+fetches and encoder writes from registered requests, with no bank used twice in
+a cycle.
 The crossbar takes words from the bank pin edges to the windows and blocks from
 the windows to the ``DECODERS`` block decoders, which are shared by the four
 groups. Channels 1 to 3 are rebuilt from channel 0 before they are written into
@@ -200,7 +212,7 @@ Storage
      - 2 events x 16 groups x 16 channels x 32 bits = 16,384 bits, in 64 rows
        of 256 bits (eight channels a row).
    * - Slots
-     - 16 channels x 3 slots x 8 samples x 14 bits = 5,376 flops.
+     - 16 channels x 3 slots x 8 samples x 14 bits = 5,376 bits.
    * - Output queue
      - 8 points x 224 bits.
 
@@ -214,21 +226,24 @@ so each channel has three slots of eight samples. A spread of 17 could touch
 four positions, which is why 16 is the limit.
 
 **Request queue.** A request accepted in cycle 0 reaches the slice's pin
-register at edge 3, leaves the queue at the copy at edge 5 and is seen in the
-top through the ``rq_free`` pin register at edge 6. The top can then raise
-``req_ready`` for cycle 7. Seven requests are therefore in flight at one point
-a cycle, and the queue holds 8, which leaves one entry of margin.
+register at edge 3 and frees its entry at the copy, which loads the ``rq_free``
+pin register at edge 6. The top counts the pulse into its room at once and can
+raise ``req_ready`` for cycle 7. Seven requests are therefore in flight at one
+point a cycle, and the queue holds 8, which leaves one entry of margin.
 
-**Output queue.** A point enters the queue at the copy (edge 5) and leaves at
-the read into the gather pin register (edge 9). The freed entry can take the
-copy at edge 10, so five entries keep one point a cycle. The other three let a
-slice run ahead while another slice waits for a bank.
+**Output queue.** A point enters the queue at the copy (edge 6) and leaves at
+the read into the gather pin register (edge 9). The room check counts the issue
+pulse, so a copy can take the freed room at edge 9 and three entries keep one
+point a cycle. The other five let a slice run ahead while another slice waits
+for a bank.
 
 **Word window.** The widest block (channel 1 to 3 at W = 15, 124 bits) can
-touch three words. The window decodes block by block and releases words as
-they are consumed, and it need not hold the nine words of a whole position.
-With up to three words in flight in the fetch (registered request and grant,
-SRAM read, SRAM output register), the window is six words deep.
+touch three words, and the decoders see the three words at the window's cursor
+for the next one or two blocks. The window decodes block by block and releases
+words as the cursor passes them, so it need not hold the nine words of a whole
+position. It holds eight words for each group, and the fetch engine runs up to
+eight words ahead of the cursor, which covers the words in flight (registered
+request and grant, SRAM read, SRAM output register).
 
 Latency
 ~~~~~~~
@@ -254,13 +269,14 @@ decoded. The edges below are counted from the end of the acceptance cycle.
      - Request pin register
      - slice
    * - 4
-     - Request queue and index update
+     - Index update (an empty request queue is passed by)
      - slice
    * - 5
-     - Ready check and copy into the output queue
+     - Check stage (window, spread and sample select)
      - slice
    * - 6
-     - Ready pin register (``rd_ready``)
+     - Copy into the output queue after the ready check, and the ready pin
+       register (``rd_ready``)
      - slice
    * - 7
      - Issue decision (``iss_pop``)
@@ -279,10 +295,12 @@ decoded. The edges below are counted from the end of the acceptance cycle.
      - top
 
 The slice may use up to three edges from its request pin register to its ready
-pin register (edges 4 to 6), never more. The latency is 11 cycles against the
-bound of 14. An extra request stage in the ECO revision would make it 12, so
-two cycles stay spare. The first point of a line has the same latency, because
-its line is set up before it is accepted.
+pin register (edges 4 to 6), never more. The built pipeline takes 11 cycles
+against the bound of 14. An extra request stage in the ECO revision would make
+it 12, so two cycles stay spare. The first point of a line has the same
+latency, because its line is set up before it is accepted. Points that wait in
+a slice for decoded samples take longer, and the workload run measured up to 16
+cycles on unsteered lines (see Throughput).
 
 Throughput
 ~~~~~~~~~~
@@ -293,33 +311,52 @@ samples of every channel a cycle. Each group then finishes a block position
 against the 6 decoders of the plan. At the average W of 7.5 a group reads one
 word a cycle, and the four groups use 4 of the 8 bank accesses of a cycle.
 
-The workload run (``+test=workload``) prints these figures.
+The workload run (``+test=workload``) prints these figures. The measured
+values are from the first full bench run on the RTL (runs/bench-1.rst), in
+which every output point matched the reference model.
 
 .. list-table::
    :header-rows: 1
-   :widths: 38 44 18
+   :widths: 32 40 14 14
 
    * - Figure
      - Definition
      - Target
+     - Measured
    * - ``FIGURE unsteered_points_per_1024``
      - Accepted requests per 1,024 cycles over unsteered lines, counted in
        each line from its first accepted request to its last.
      - at least 1,024
+     - 917
    * - ``FIGURE steered40_points_per_1024``
      - The same over lines steered at 40 degrees.
      - at least 960
+     - 781
    * - ``FIGURE latency_cycles``
      - The largest latency (as above) over the unsteered lines.
      - at most 14
+     - 16
+   * - ``FIGURE line_setup_cycles``
+     - The largest line setup, measured as the interface document states
+       (Lines).
+     - at most 64
+     - 29
+   * - ``FIGURE max_group_spread``
+     - The largest in-group index spread of the workload lines.
+     - at most 16
+     - 10
 
-The run also prints the line setup time of every line against the bound in
-the interface document (Lines), and the largest in-group spread of its steps.
+Throughput and latency miss their targets. The misses are points that wait in
+a slice, and where they wait has not been measured yet. The decode loop, from a
+freed slot to a written one, is the suspected cause, but this rests on
+reasoning only. The ``lines`` run measures the same line setup figure at start
+group 0 (29 cycles).
 
 Workload geometry
 ~~~~~~~~~~~~~~~~~
 
-The steps come from the geometry of one half aperture.
+The steps come from the geometry of one half aperture, as the testbench builds
+it.
 
 .. list-table::
    :header-rows: 1
@@ -336,19 +373,22 @@ The steps come from the geometry of one half aperture.
    * - Focal spacing d
      - c / fs = 38.5 um along the line
    * - Focal point n of a line
-     - ``F_n = O + n d (sin phi, cos phi)``, with its origin O on the array
-       face, phi = 0 (unsteered) or 40 degrees (steered)
+     - ``F_n = (x0, 5 mm) + n d (sin phi, cos phi)``, so every line starts
+       5 mm deep
+   * - Unsteered lines
+     - phi = 0, at x0 = 0, -1.5 mm and +1.5 mm
+   * - Steered lines
+     - phi = +40 and -40 degrees, at x0 = 0
 
 The delay of channel c at point n, in samples, is
-``D_c(n) = (n d + |F_n - E_c|) fs / c``, and the step of point n is
-``step = round(D_c(n)) - round(D_c(n-1))``. The line start is point 1 at start
-group G, and the index of channel c at point n is
-``32G + round(D_c(n)) - round(D_c(0))``. The steps are 1 or 2 for unsteered
-lines and 0 to 2 at 40 degrees. The formula gives an in-group spread of at
-most 12 samples for unsteered lines with their origin anywhere on the face.
-Lines steered at 40 degrees from the face reach a spread of 20 deep in the
-line, above the limit of 16, and those points return zero for the channels
-outside the window and set STATUS.spread_error.
+``D_c(n) = (n d + |F_n - E_c|) fs / c``. The line start is point 0, with
+step 0 at start group G, and every later point has the step
+``round(D_c(n)) - round(D_c(n-1))``, so the index of channel c at point n is
+``32G + round(D_c(n)) - round(D_c(0))``. A line ends at the point after which
+the next point would take an index past 511. These lines reach an in-group
+spread of at most 10 samples, within the limit of 16. The first plan estimated
+that lines starting at the array face reach 12 samples unsteered and 20 at 40
+degrees, which would set STATUS.spread_error. No run measures such lines.
 
 Memories
 --------
@@ -386,10 +426,11 @@ Outlines
 ~~~~~~~~
 
 Utilization is the standard-cell area, taps included and fill excluded, over
-the core area that the SRAMs leave free. It is 48% in the slice and 54% in the
-encoder. For planning, a flop counts as a scan flop (SDFHx1, 0.3645 um2) and
-any other cell as 0.08 um2. The flow repeats this arithmetic from the
-synthesized area and sets the outlines by script.
+the core area that the SRAMs leave free. The flow sets each partition's outline
+by script from its synthesized area, at 48% in the slice (square, with 5% added
+for placement repair) and 54% in the encoder (2:1), and adds a margin of four
+rows around the core. The placed outlines below are the ones that the top is
+built from.
 
 .. list-table::
    :header-rows: 1
@@ -398,25 +439,28 @@ synthesized area and sets the outlines by script.
    * - Step
      - Slice
      - Encoder
-   * - Cells (flops + other)
-     - 11,000 + 13,000
-     - 5,000 + 15,000
-   * - Cell area
-     - 4,010 + 1,040 = 5,050 um2
-     - 1,823 + 1,200 = 3,023 um2
-   * - Free core at utilization
-     - 5,050 / 0.48 = 10,520 um2
-     - 3,023 / 0.54 = 5,597 um2
+   * - Synthesized cells (flops)
+     - 84,314 (15,786)
+     - 50,691 (11,469)
    * - SRAM area
      - 8 x 702.2 + 1,556.1 = 7,174 um2
      - 2 x 1,556.1 = 3,112 um2
-   * - Outline
-     - 17,694 um2, 133.0 um square
-     - 8,709 um2, 2:1, 66.0 x 132.0 um
+   * - Target utilization
+     - 48%
+     - 54%
+   * - Die, as placed
+     - 188.8 x 189.0 um
+     - 96.0 x 190.1 um
+   * - Utilization after placement
+     - 47.1%
+     - 53.3%
 
 The top is a 2:1 rectangle with its long axis east-west. The slice array is
-2 x 133.0 + 12 = 278.0 um on each side, and with a 12 um channel above and
-below it the top is 302.0 um tall and 604.0 um wide.
+2 x 188.8 + 12 = 389.6 um wide and 2 x 189.0 + 12 = 390.0 um tall. With a
+12 um channel above and below it, the top is 414.0 um tall and 828.0 um wide.
+The flow takes the exact figures from the partition abstracts and snaps them
+to the row grid. The encoder (190.1 um) is shorter than the array, and the east
+region keeps more than 300 um of the width east of the array.
 
 Placement
 ~~~~~~~~~
@@ -467,9 +511,11 @@ Pins
      - west
      - ``smp_*``
    * - encoder
-     - east
-     - ``wl_*``, ``ev_*``, ``buf_free``, clocks, resets, ring and scan, near
-       the middle channel
+     - east, centred on the middle channel
+     - ``wl_*``, ``ev_*``, ``buf_free``, with lanes 1 and 3 nearest the middle
+   * - encoder
+     - south
+     - clocks, resets, ring, scan
    * - slice
      - east, north end
      - ``rq_*``, ``iss_pop``, ``rd_ready``, ``setup_done``, ``ga_*``,
@@ -515,7 +561,7 @@ can use (M7 is vertical in ASAP7, so nothing runs east-west over a slice).
      - 
      - 437, of which 272 (62%) are used
 
-The count is checked at the first global route of the top.
+The count is not yet checked. The first global route of the top will check it.
 
 East region and ECO reserve
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -557,12 +603,15 @@ clock period.
        inputs cross the transpose SRAMs to reach their registers.
    * - Ring ports of every level
      - 40% of 20 ns, in and out
-     - A ring hop is one register and a wire of a few hundred microns, far
-       below the 12 ns that either side keeps. The top's ring budget is reused
-       at every level, and the flat timing of the top checks the real hops.
+     - Each level forwards a ring byte three ``ring_clk`` cycles later
+       (input pin register, station, output pin register). A hop between
+       levels is then a wire of a few hundred microns from one pin register
+       to the next, far below the 12 ns that either side keeps. The top's ring
+       budget is reused at every level, and the flat timing of the top checks
+       the real hops.
    * - Top ``req_valid``, ``req_data``
      - 50% in
-     - The ECO revision's budget, closed in both revisions (see below).
+     - The ECO revision's budget, constrained in both revisions (see below).
    * - Top ``out_valid``, ``out_data``, ``out_active``
      - 52% out
      - As above.
@@ -595,7 +644,7 @@ partitions from its sources. Power is computed at the typical corner (0.7 V).
      - Slice
      - Encoder
      - Top
-   * - SRAM power (3 mW per 256x64, 4 mW per 64x256)
+   * - SRAM power (assumed 3 mW per 256x64, 4 mW per 64x256)
      - 8 x 3 + 4 = 28 mW
      - 2 x 4 = 8 mW
      - 4 x 28 + 8 = 120 mW
@@ -608,8 +657,10 @@ partitions from its sources. Power is computed at the typical corner (0.7 V).
      - 0.75%, 5.25 mV
      - 2.25%, 15.75 mV
 
-The SRAMs alone put 1.6 W/mm2 (28 mW over 17,694 um2) under a slice, and the
-standard cells add to each of these currents.
+The powers and currents are estimates, because the SRAM power is assumed. At
+the placed slice outline the SRAMs alone put about 0.8 W/mm2 (28 mW over
+188.8 x 189.0 um) under a slice, and the standard cells add to each of these
+currents. No IR drop analysis has run yet at any level.
 
 Power and Vt
 ~~~~~~~~~~~~
@@ -638,13 +689,19 @@ Both revisions ship. In the ECO revision the request pins move to the north
 edge at 50% input delay and the output delay of ``out_*`` rises to 52%. All
 other pins stay. The clock tree is frozen. No clock buffer or gate may be
 added, moved or resized, and new flops join existing clock leaves and scan
-chains. At most 3% of the top's cells (about 270 at the planned 9,000) and 1%
-of each partition's cells (200 in the encoder, 240 in a slice) may be added or
-moved. SRAM placement and outlines stay fixed.
+chains. At most 3% of the top's cells and 1% of each partition's cells may be
+added or moved. At the first synthesis counts that is about 97 cells in the top
+(an estimate, from 3,224), 507 in the encoder and 843 in a slice. SRAM
+placement and outlines stay fixed.
 
-The first revision already closes the top at the ECO's budgets, and the ECO
-only moves the request pins and their port buffers (about 146 cells, 1.6% of
-the top) and reroutes. Any added register stage is an RTL patch under
+The first revision's top is constrained at the ECO's budgets already, with
+requests at 50% input delay and outputs at 52% in ``flow/cfs_top/func.sdc``,
+and the output register drives the east pins directly, so that the ECO only
+moves the request pins and their port buffers (about 146 cells) and reroutes.
+The top is not yet placed, so neither budget has been timed. The 146 moved
+cells are more than 3% of the top's estimated 3,224, and the allowance must be
+counted again on the placed top, whose port buffers and repair add cells. Any
+added register stage is an RTL patch under
 ``eco/`` that the build applies to a copy, and it must keep the latency within
 14 cycles. The ECO has its own sign-off configuration with the same limits, a
 table of what stays frozen and its own targets, and it reports its count of
