@@ -10,7 +10,9 @@ protocol and the top's port timing.
 The last column names what checks each fix. Testbench runs are named by their
 ``+test=`` name (tests/cases/README.rst), protocol models by their file in
 ``model/murphi/`` (doc/models.rst), and layout runs by their record in
-``runs/``. A row that no run checks yet says so.
+``runs/``. A row that no run checks yet says so. The ``read_pipeline`` model
+was checked with three slots a channel, and it has not been rerun with the four
+slots of the built design.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +34,8 @@ The last column names what checks each fix. Testbench runs are named by their
        cost shows as ``req_ready`` low, within the line setup bound.
      - ``lines`` fails a first point later than 14 cycles or a setup longer
        than 64 cycles at every start group. ``workload`` measured a largest
-       setup of 29 cycles (bench-1). ``read_pipeline`` checks that the setup
-       target lies in the window that setup opens.
+       setup of 32 cycles (bench-2). ``read_pipeline`` checks that the setup
+       target lies in the window that setup opens (three slots).
    * - R2
      - Every group stream began in bank 0, so the 16 first fetches of a line at
        group 0 queued on one bank for 16 cycles.
@@ -41,7 +43,8 @@ The last column names what checks each fix. Testbench runs are named by their
      - Word a of group j is placed in bank (a mod 8 + 2j) mod 8, so the groups
        start in different banks.
      - ``lines`` starts a line at every group G = 0 to 15 and measures the
-       setup at group 0 (``line_setup_group0_cycles``, 29 cycles against 64).
+       setup at group 0 (``line_setup_group0_cycles``, 32 cycles against 64
+       in bench-2).
    * - R3
      - Fetching whole blocks read every word shared by two blocks twice, about
        1.98 reads per block, so eight banks could feed only about four
@@ -49,9 +52,10 @@ The last column names what checks each fix. Testbench runs are named by their
      - serious
      - Each group's fetch engine reads its stream once, in order, into a word
        window.
-     - ``workload`` throughput figures. Not yet met: bench-1 measured 917
-       unsteered and 781 steered points per 1,024 cycles against 1,024 and
-       960, and where the points wait has not been measured.
+     - ``workload`` throughput figures, met in bench-2 with 1,024 unsteered
+       and 1,024 steered points per 1,024 cycles against 1,024 and 960. The
+       shortfall of bench-1 (917 and 781) was points waiting on decode, which
+       the fourth slot removed (R5).
    * - R4
      - Fixed channel regions of 112 and 48 words dropped events that fit
        (channel 0 at W = 8 with the others at W = 7 uses 248 of 256 words),
@@ -69,11 +73,16 @@ The last column names what checks each fix. Testbench runs are named by their
      - serious
      - A slice copies a point's 16 samples into its output queue when it
        reports the point ready, and frees slots only then. Issue pops the
-       output queues.
+       output queues. Each channel has four slots, which keep seven cycles of
+       decode look-ahead at the workload's spread of 10, where three slots
+       kept three cycles against a seven-cycle refill loop.
      - ``slow_slice`` (slice 1 wide and read with steps 2 and 3, so that it
        falls behind the others) and ``random`` (seeds 1 and 2) compare every
-       point with the model. ``read_pipeline`` checks that the decoder never
-       overwrites a slot that the head point needs.
+       point with the model, and pass with four slots (bench-2). The
+       ``workload`` run of bench-2 meets its rate and latency targets.
+       ``read_pipeline`` checks that the decoder never overwrites a slot that
+       the head point needs, with three slots. It has not been rerun with
+       four.
    * - R6
      - Step 0 on channel 0 with step 3 on channels 1 to 3 kept channel 0's
        slots full while the others needed its next block, and the slice hung.
@@ -83,9 +92,10 @@ The last column names what checks each fix. Testbench runs are named by their
        and the store never stops.
      - ``spread`` reads a spread of 16 normally, and a spread of 17 returns
        zero above the window and sets spread_error of slice 1 only. It also
-       holds channel 0 while channels 1 to 3 step by 3, with no hang.
-       ``read_pipeline`` covers a spread at and above the limit and checks
-       that the modelled pipeline never hangs.
+       holds channel 0 while channels 1 to 3 step by 3, with no hang. It
+       passes with four slots (bench-2). ``read_pipeline`` covers a spread at
+       and above the limit and checks that the modelled pipeline never hangs,
+       with three slots. It has not been rerun with four.
    * - R7
      - With every gather and request wire in the three channels at the array's
        east edge, about 1,100 wires met 1,311 M4 and M6 tracks, nearly all in
@@ -94,8 +104,8 @@ The last column names what checks each fix. Testbench runs are named by their
      - Gather and request pins on the slice's east edge, the south row mirrored
        north-south, and the east column feeding the east region directly. An
        outer channel then carries 272 wires on its 437 tracks.
-     - Not yet covered. The top global route, still to come, must show the
-       track count at the array's east edge.
+     - top-grt-1 (no overflow, 242 and 237 wires across the north and south
+       outer channels against 427 and 438 tracks of M4 and M6).
    * - R8
      - Two ``fakeram7_64x256`` facing each other need 66.5 um, more than the
        66 um width of the encoder.
@@ -111,12 +121,17 @@ The last column names what checks each fix. Testbench runs are named by their
      - serious
      - Slots hold rebuilt 14-bit samples written a group at a time. The slice
        was counted at the first synthesis with ``DECODERS`` and the slot count
-       as levers. ``DECODERS`` stays at 6 for throughput, and the planned size
-       is corrected to the synthesized counts.
-     - first-synthesis (slice 84,314 cells). Still open: the slice is 12,314
-       cells over its locked size bar of 72,000. slice-place-1 misses the
-       placement goal at -105.8 ps, with three fill-side path families left
-       for RTL changes.
+       as levers, and the planned size is corrected to the synthesized counts.
+       Throughput needs four slots a channel (7,168 flops, R5), and
+       ``DECODERS`` is 5, the smallest setting that meets the targets with
+       them (bench-2).
+     - first-synthesis (slice 84,314 cells, with three slots and
+       ``DECODERS`` 6). A Yosys estimate with four slots and ``DECODERS`` 5
+       gives about 81,300 cells. Still open: about 9,300 cells over the
+       locked size bar of 72,000, to be counted again at the next synthesis.
+       slice-place-1 (three slots, ``DECODERS`` 6) misses the placement goal
+       at -105.8 ps, with three fill-side path families left for RTL
+       changes.
    * - R10
      - SRAM power alone puts about 1.6 W/mm2 under a slice, so a 1.5% share
        at the top was too small, while a partition's own drop is a few tenths
@@ -158,8 +173,9 @@ The last column names what checks each fix. Testbench runs are named by their
      - minor
      - One row holds eight channels of two groups for 32 samples and is read
        once by the fetch engines.
-     - ``workload`` steered figure. Not yet met: 781 against 960 (bench-1),
-       and the cause of the shortfall has not been measured.
+     - ``workload`` steered figure, met in bench-2 with 1,024 against 960.
+       The shortfall of bench-1 (781) came from decode look-ahead (R5), not
+       from the table port.
    * - R14
      - A synchronous reset does not reach flops behind a closed root clock
        gate.

@@ -31,7 +31,9 @@ copy of the model. Each switch is false in the model files.
 Results
 -------
 
-Both runs used Rumur 2025.02.02 with two threads on the project machine.
+Both runs used Rumur 2025.02.02 with two threads on the project machine. The
+``read_pipeline`` runs were made with three slots a channel, before the design
+took a fourth (see Pipeline model).
 
 .. list-table::
    :header-rows: 1
@@ -228,6 +230,12 @@ any cycle or not at all), decoding in pieces, the extra register stages of the
 top (they lengthen the loops but do not change the counts), buffer states
 (the line's buffer is READABLE, and the event model covers the rest), the
 index_end and spread_error flags, and the ring.
+
+Note that the design now has four slots a channel, and its decoder writes
+position q into slot q mod 4 while q < ``free_position`` + 4. The model keeps
+three slots, the design's former count scaled to its window, and it has not
+been rerun with four. Its results, its covers and rule 8 below are therefore
+those of three slots.
 
 What the specification must say
 -------------------------------

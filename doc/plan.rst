@@ -48,21 +48,23 @@ The first plan counted about 125,000 cells (top 9,000, encoder 20,000, slice
 store (four slices, the encoder and the top's own cells), so the planned size
 is corrected to the counts in the table below. The top's count is a Yosys
 mapping with the partitions as black boxes, before port buffers and repair, and
-is an estimate. The flops explain most of the growth. A slice holds 5,404 flops
-of slots, 3,048 of decoder pipelines, 2,905 of group windows and 1,792 of
-output queue, and an encoder lane about 2,800.
+is an estimate. The flops explain most of the growth. At that synthesis, with
+three slots a channel and ``DECODERS`` at 6, a slice held 5,404 flops of slots,
+3,048 of decoder pipelines, 2,905 of group windows and 1,792 of output queue,
+and an encoder lane about 2,800. The slice now has four slots a channel (7,168
+slot flops) and five decoders, and the counts below will be renewed at the next
+synthesis.
 
 The sign-off size check keeps its locked figures: 18,000 cells for the top,
 40,000 for the encoder and 48,000 for the slice, and a synthesized level may
-reach 1.5 times that (27,000, 60,000 and 72,000). The slice is over its bar by
-12,314 cells, and this stays open as ``cfs_slice:size`` until the fill side is
-made smaller.
+reach 1.5 times that (27,000, 60,000 and 72,000). At the first synthesis the
+slice was over its bar by 12,314 cells. A Yosys estimate of the slice with four
+slots and five decoders gives about 81,300 cells, still about 9,300 over. This
+stays open as ``cfs_slice:size`` until the fill side is made smaller.
 
-The slice parameter ``DECODERS`` (block decoders per slice) is 6 and may be
-set from 4 to 8. At 4 the fill side loses about 9,400 generic cells, but its
-decode rate falls to 0.21 to 0.24 block positions a cycle for each group, below
-the 0.25 that two samples a cycle need. The throughput target stands, so
-``DECODERS`` stays at 6.
+The slice parameter ``DECODERS`` (block decoders per slice) is 5 and may be
+set from 4 to 8. Five is the smallest setting that holds the throughput
+targets, and the reason is given under Throughput.
 
 .. list-table:: First synthesis counts
    :header-rows: 1
@@ -212,7 +214,7 @@ Storage
      - 2 events x 16 groups x 16 channels x 32 bits = 16,384 bits, in 64 rows
        of 256 bits (eight channels a row).
    * - Slots
-     - 16 channels x 3 slots x 8 samples x 14 bits = 5,376 bits.
+     - 16 channels x 4 slots x 8 samples x 14 bits = 7,168 bits.
    * - Output queue
      - 8 points x 224 bits.
 
@@ -221,9 +223,17 @@ Depths
 
 **Slots.** A point may spread the indices of a group over at most 16 samples
 above the lowest index L. The block positions that it touches run from
-``floor(L/8)`` to ``floor((L+16)/8)``, which is always exactly three positions,
-so each channel has three slots of eight samples. A spread of 17 could touch
-four positions, which is why 16 is the limit.
+``floor(L/8)`` to ``floor((L+16)/8)``, at most three positions. A spread of 17
+could touch four positions, which is why 16 is the limit.
+
+Three slots would hold every point, but they leave the decoders too little
+look-ahead. At the workload's spread of 10 a group's indices lie across two of
+three slots, so one position of look-ahead is left, three cycles at two samples
+a point. The loop from a freed slot to a written one takes seven cycles (in 81%
+of positions, eight in 18% and nine in 1%), so points waited on decode in every
+slice. Each channel therefore has four slots of eight samples. Position q is
+written into slot q mod 4 while q < ``free_position`` + 4, and the fourth slot
+raises the look-ahead to seven cycles.
 
 **Request queue.** A request accepted in cycle 0 reaches the slice's pin
 register at edge 3 and frees its entry at the copy, which loads the ``rq_free``
@@ -299,8 +309,8 @@ pin register (edges 4 to 6), never more. The built pipeline takes 11 cycles
 against the bound of 14. An extra request stage in the ECO revision would make
 it 12, so two cycles stay spare. The first point of a line has the same
 latency, because its line is set up before it is accepted. Points that wait in
-a slice for decoded samples take longer, and the workload run measured up to 16
-cycles on unsteered lines (see Throughput).
+a slice for decoded samples take longer. The workload run measured 11 cycles on
+unsteered lines and up to 12 on steered lines (see Throughput).
 
 Throughput
 ~~~~~~~~~~
@@ -308,12 +318,12 @@ Throughput
 The steps of an unsteered line are 1 or 2, and a slice must decode up to two
 samples of every channel a cycle. Each group then finishes a block position
 (four blocks) every four cycles, which is 4 blocks a cycle for the slice
-against the 6 decoders of the plan. At the average W of 7.5 a group reads one
-word a cycle, and the four groups use 4 of the 8 bank accesses of a cycle.
+against its 5 decoders. At the average W of 7.5 a group reads one word a cycle,
+and the four groups use 4 of the 8 bank accesses of a cycle.
 
 The workload run (``+test=workload``) prints these figures. The measured
-values are from the first full bench run on the RTL (runs/bench-1.rst), in
-which every output point matched the reference model.
+values are from the bench run with four slots and five decoders
+(runs/bench-2.rst), in which every output point matched the reference model.
 
 .. list-table::
    :header-rows: 1
@@ -327,30 +337,68 @@ which every output point matched the reference model.
      - Accepted requests per 1,024 cycles over unsteered lines, counted in
        each line from its first accepted request to its last.
      - at least 1,024
-     - 917
+     - 1,024
    * - ``FIGURE steered40_points_per_1024``
      - The same over lines steered at 40 degrees.
      - at least 960
-     - 781
+     - 1,024
    * - ``FIGURE latency_cycles``
      - The largest latency (as above) over the unsteered lines.
      - at most 14
-     - 16
+     - 11
    * - ``FIGURE line_setup_cycles``
      - The largest line setup, measured as the interface document states
        (Lines).
      - at most 64
-     - 29
+     - 32
    * - ``FIGURE max_group_spread``
      - The largest in-group index spread of the workload lines.
      - at most 16
      - 10
 
-Throughput and latency miss their targets. The misses are points that wait in
-a slice, and where they wait has not been measured yet. The decode loop, from a
-freed slot to a written one, is the suspected cause, but this rests on
-reasoning only. The ``lines`` run measures the same line setup figure at start
-group 0 (29 cycles).
+Every target is met, and the run has no stall cycle inside a line. The first
+bench run (runs/bench-1.rst), with three slots and six decoders, measured 917,
+781, 16 cycles and 29 cycles. There ``req_ready`` was low in 482 of 2,988 in-line
+cycles, 474 of them with a slice's request queue full and none for want of
+credits, and the fourth slot (see Depths) removed that wait. The line setup
+rose from 29 to 32 cycles, within its bound, and the ``lines`` run measures the
+same 32 cycles at start group 0.
+
+With four slots the workload run and a Yosys estimate of the slice give these
+figures for each ``DECODERS`` setting. The figures at 5 are the range over
+workload seeds 1 to 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 16 32
+
+   * - ``DECODERS``
+     - Unsteered
+     - Steered 40
+     - Latency
+     - Slice cells (estimate)
+   * - 6
+     - 1,024
+     - 1,024
+     - 11
+     - about 86,900
+   * - 5
+     - 1,024
+     - 1,021 to 1,024
+     - 11 to 12
+     - about 81,300
+   * - 4
+     - 981
+     - 972
+     - 15
+     - 
+
+Four decoders miss the unsteered and latency targets, so ``DECODERS`` is 5,
+the setting nearest the planned size that meets every target. Its margin is
+thin, because some seeds already lose up to three steered points in 1,024
+cycles. Five decoders cover the 4 blocks a cycle of two samples a point, but
+steps of 3 on many channels need 6 blocks a cycle, and such lines would need
+six decoders.
 
 Workload geometry
 ~~~~~~~~~~~~~~~~~
@@ -561,7 +609,9 @@ can use (M7 is vertical in ASAP7, so nothing runs east-west over a slice).
      - 
      - 437, of which 272 (62%) are used
 
-The count is not yet checked. The first global route of the top will check it.
+The first global route of the top (runs/top-grt-1.rst) had no overflow and
+counted 242 and 237 wires across the north and south outer channels, against
+427 and 438 tracks of M4 and M6.
 
 East region and ECO reserve
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -73,10 +73,20 @@ that the stage did not produce the figure.
      - 
      - 
      - 10 of 10 runs pass
+   * - `bench-2`_
+     - top
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 11 of 11 runs pass, four slots, ``DECODERS`` 5
 
 .. _first-synthesis: first-synthesis.rst
 .. _encoder-place-1: encoder-place.rst
 .. _encoder-place-2: encoder-place.rst
 .. _slice-place-1: slice-place-1.rst
 .. _bench-1: bench-1.rst
+.. _bench-2: bench-2.rst
 .. _top-grt-1: top-grt-1.rst

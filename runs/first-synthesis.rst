@@ -36,7 +36,7 @@ with the partitions as black boxes.
      - 2,358
      - 10
 
-The store as a whole holds about 394,000 cells (four slices, the encoder and the
+The store as a whole holds about 391,000 cells (four slices, the encoder and the
 top), about three times the planned 125,000. The flops alone explain most of
 it. A slice needs 5,404 flops of slots, 3,048 of decoder pipelines, 2,905 of
 group windows and 1,792 of output queue. An encoder lane needs about 2,800.
