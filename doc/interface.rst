@@ -359,7 +359,8 @@ Resets
      - 4 ``ring_clk`` cycles
      - Clears only the ring stations and the ring side of the register
        crossings. ``ring_in_ready`` is low until every station is out of
-       reset. Bytes in flight on the ring are lost. The core keeps running.
+       reset, and ``ring_out_valid`` stays low while it is. Bytes in flight
+       on the ring are lost. The core keeps running.
 
 At power-up, hold ``rst_n`` and ``ring_rst_n`` low together for at least 8
 ``ring_clk`` cycles. The core side of each register crossing has no reset of

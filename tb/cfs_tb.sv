@@ -9,6 +9,8 @@ module cfs_tb;
     localparam int CONSUMER_ENTRIES = 16;
     localparam int LATENCY_BOUND = 14;
     localparam int SETUP_BOUND = 64;
+    localparam int UNSTEERED_RATE = 1024;
+    localparam int STEERED_RATE = 960;
     localparam int HANG_CYCLES = 4000;
 
     // Run settings
@@ -605,6 +607,7 @@ module cfs_tb;
     int ring_rx_count;
     longint ring_first_transfer;
     longint ring_first_ready;
+    bit ring_ready_seen;
 
     always @(negedge ring_clk) begin
         if (ring_in_valid && !ring_taken && !ring_flush) begin
@@ -623,6 +626,12 @@ module cfs_tb;
         ring_cycle = ring_cycle + 1;
         if (ring_in_ready && ring_first_ready < 0)
             ring_first_ready = ring_cycle;
+
+        // Expect no ring byte while the ring reset holds the stations
+        // The check is armed once the first ring reset has ended, because the pin registers
+        // hold any value before that reset has acted.
+        if (ring_ready_seen && ring_in_ready === 1'b0 && ring_out_valid !== 1'b0)
+            fail("ring_out_valid high while the ring reset holds ring_in_ready low");
         if (ring_in_valid && ring_in_ready) begin
             ring_taken = 1'b1;
             if (ring_tx_queue.size() != 0)
@@ -835,6 +844,7 @@ module cfs_tb;
             end
             ring_discard = 1'b0;
             ring_rx_count = 0;
+            ring_ready_seen = 1'b1;
         endtask
 
         static task automatic ring_reset(int length);
@@ -1321,6 +1331,7 @@ module cfs_tb;
             real load_end_ns;
             longint points [3];
             longint spans [3];
+            longint span;
             int first_line;
             int line;
 
@@ -1370,6 +1381,18 @@ module cfs_tb;
                          line_setup(l), line_first_latency[l], line_max_latency[l]);
                 if (line_kind[l] == KIND_UNSTEERED && line_max_latency[l] > unsteered_max_latency)
                     unsteered_max_latency = line_max_latency[l];
+            end
+
+            // Hold every workload line to the throughput and latency bounds
+            for (int l = 0; l < line_count; l++) begin
+                span = line_last_accept[l] - line_first_accept[l] + 1;
+                if (line_kind[l] == KIND_UNSTEERED && line_points[l] * 1024 < UNSTEERED_RATE * span)
+                    fail($sformatf("line %0d: %0d points in %0d cycles, below one point a cycle", l, line_points[l], span));
+                if (line_kind[l] == KIND_STEERED && line_points[l] * 1024 < STEERED_RATE * span)
+                    fail($sformatf("line %0d: %0d points in %0d cycles, below %0d per 1,024", l, line_points[l], span,
+                                   STEERED_RATE));
+                if (line_max_latency[l] > LATENCY_BOUND)
+                    fail($sformatf("line %0d: latency %0d cycles", l, line_max_latency[l]));
             end
             if (spans[KIND_UNSTEERED] == 0 || spans[KIND_STEERED] == 0) begin
                 fail("no workload line finished");

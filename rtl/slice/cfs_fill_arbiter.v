@@ -7,8 +7,8 @@ module cfs_fill_arbiter (
     input  wire        line_event,
     input  wire [7:0]  stream_write,
     input  wire [7:0]  stream_row,
-    input  wire [3:0]  first_request,
-    input  wire [3:0]  second_request,
+    input  wire [31:0] first_request,
+    input  wire [31:0] second_request,
     input  wire [31:0] request_word,
     output wire [3:0]  grant_first,
     output wire [3:0]  grant_second,
@@ -29,15 +29,11 @@ module cfs_fill_arbiter (
     integer j;
     integer g;
 
-    // Banks of the two words each group asks for
-    reg  [2:0]  first_bank [0:3];
-    reg  [2:0]  second_bank [0:3];
+    // Row of the second word each group asks for
     reg  [7:0]  second_word [0:3];
 
     always @(*) begin
         for (j = 0; j < 4; j = j + 1) begin
-            first_bank[j] = request_word[8*j+:3] + {j[1:0], 1'b0};
-            second_bank[j] = first_bank[j] + 3'd1;
             second_word[j] = request_word[8*j+:8] + 8'd1;
         end
     end
@@ -56,8 +52,8 @@ module cfs_fill_arbiter (
     always @(*) begin
         for (b = 0; b < 8; b = b + 1) begin
             for (j = 0; j < 4; j = j + 1) begin
-                want_first[j] = first_request[j] & (first_bank[j] == b[2:0]);
-                want_second[j] = second_request[j] & (second_bank[j] == b[2:0]);
+                want_first[j] = first_request[8*j+b];
+                want_second[j] = second_request[8*j+b];
             end
             taken_first = stream_write[b];
             taken_second = stream_write[b] | (|want_first);
@@ -95,6 +91,8 @@ module cfs_fill_arbiter (
     assign grant_second = granted_second;
 
     // Drive the banks
+    // A bank picks at most one requester, so the row, group and lap follow the pick alone. They are
+    // taken only with the access, which also needs the first word granted.
     reg  [7:0]  access;
     reg  [63:0] row;
     reg  [15:0] group_of;
@@ -107,15 +105,15 @@ module cfs_fill_arbiter (
             group_of[2*b+:2] = 2'd0;
             lap_of[b] = 1'b0;
             for (g = 0; g < 4; g = g + 1) begin
-                if (pick_first[b][g] | (pick_second[b][g] & granted_first[g])) begin
+                if (pick_first[b][g] | (pick_second[b][g] & granted_first[g]))
                     access[b] = 1'b1;
+                if (pick_first[b][g] | pick_second[b][g])
                     group_of[2*b+:2] = g[1:0];
-                end
                 if (pick_first[b][g]) begin
                     row[8*b+:8] = {line_event, g[1:0], request_word[8*g+3+:5]};
                     lap_of[b] = request_word[8*g+3];
                 end
-                if (pick_second[b][g] & granted_first[g]) begin
+                if (pick_second[b][g]) begin
                     row[8*b+:8] = {line_event, g[1:0], second_word[g][7:3]};
                     lap_of[b] = second_word[g][3];
                 end

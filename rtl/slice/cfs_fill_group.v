@@ -1,7 +1,8 @@
 // Group fetch engine and word window
 
 module cfs_fill_group #(
-    parameter GROUP = 0
+    parameter GROUP = 0,
+    parameter EVEN_PAIRS = 0
 ) (
     input  wire         clk,
     input  wire         reset,
@@ -19,8 +20,8 @@ module cfs_fill_group #(
     input  wire [3:0]   row_group,
     input  wire         row_half,
     input  wire [127:0] row_data,
-    output wire         fetch_first,
-    output wire         fetch_second,
+    output reg  [7:0]   fetch_first,
+    output reg  [7:0]   fetch_second,
     output wire [7:0]   fetch_word,
     input  wire         grant_first,
     input  wire         grant_second,
@@ -30,12 +31,12 @@ module cfs_fill_group #(
     output wire         want_one,
     output wire         want_two,
     input  wire [1:0]   grant_count,
-    output wire [191:0] view,
-    output wire [5:0]   view_offset,
-    output wire [3:0]   view_width_first,
-    output wire [3:0]   view_width_second,
-    output wire [11:0]  view_tag_first,
-    output wire [11:0]  view_tag_second,
+    output reg  [191:0] view,
+    output reg  [5:0]   view_offset,
+    output reg  [3:0]   view_width_first,
+    output reg  [3:0]   view_width_second,
+    output reg  [11:0]  view_tag_first,
+    output reg  [11:0]  view_tag_second,
     output wire         busy
 );
 
@@ -96,20 +97,33 @@ module cfs_fill_group #(
     assign row_wanted = next_row[3:0];
     assign row_match = row_issue & (row_issue_half == HALF) & (row_issue_group == next_row[3:0]) & ~next_row[4] & ~row_loaded[next_row[0]];
 
-    // Look up the widths two and three blocks ahead
+    // Register the widths two and three blocks ahead
+    // They are looked up a cycle early for every cursor step, so a row counts as loaded only from the
+    // cycle after it arrived.
     wire [8:0]  block_two;
     wire [8:0]  block_three;
-    wire [3:0]  width_two;
-    wire [3:0]  width_three;
+    wire [8:0]  block_four;
+    wire [8:0]  block_five;
+    wire [3:0]  width_at_two;
+    wire [3:0]  width_at_three;
+    wire [3:0]  width_at_four;
+    wire [3:0]  width_at_five;
+    reg  [3:0]  width_two;
+    reg  [3:0]  width_three;
+    reg  [1:0]  row_settled;
     wire        row_ok_two;
     wire        row_ok_three;
 
     assign block_two = block + 9'd2;
     assign block_three = block + 9'd3;
-    assign width_two = block_two[4] ? widths_odd[4*block_two[3:0]+:4] : widths_even[4*block_two[3:0]+:4];
-    assign width_three = block_three[4] ? widths_odd[4*block_three[3:0]+:4] : widths_even[4*block_three[3:0]+:4];
-    assign row_ok_two = row_loaded[block_two[4]] | block_two[8];
-    assign row_ok_three = row_loaded[block_three[4]] | block_three[8];
+    assign block_four = block + 9'd4;
+    assign block_five = block + 9'd5;
+    assign width_at_two = block_two[4] ? widths_odd[4*block_two[3:0]+:4] : widths_even[4*block_two[3:0]+:4];
+    assign width_at_three = block_three[4] ? widths_odd[4*block_three[3:0]+:4] : widths_even[4*block_three[3:0]+:4];
+    assign width_at_four = block_four[4] ? widths_odd[4*block_four[3:0]+:4] : widths_even[4*block_four[3:0]+:4];
+    assign width_at_five = block_five[4] ? widths_odd[4*block_five[3:0]+:4] : widths_even[4*block_five[3:0]+:4];
+    assign row_ok_two = (row_loaded[block_two[4]] & row_settled[block_two[4]]) | block_two[8];
+    assign row_ok_three = (row_loaded[block_three[4]] & row_settled[block_three[4]]) | block_three[8];
 
     // Check the window words that the next two blocks touch
     // An entry counts only while its lap bit (word bit 3) matches the word the cursor expects there,
@@ -127,18 +141,27 @@ module cfs_fill_group #(
         end
     endgenerate
 
-    // Rotate the window so that the cursor word comes first
-    wire [1023:0] window_twice;
-    wire [1023:0] window_turned;
-    wire [15:0]   entry_twice;
-    wire [15:0]   entry_turned;
+    // Check the entries from the cursor word on
+    wire [15:0]  entry_twice;
+    wire [15:0]  entry_turned;
 
-    assign window_twice = {window, window};
-    assign window_turned = window_twice >> {word[2:0], 6'd0};
-    assign view = window_turned[191:0];
     assign entry_twice = {entry_ok, entry_ok};
     assign entry_turned = entry_twice >> word[2:0];
     assign view_ok = entry_turned[2:0];
+
+    // Rotate the window so that the cursor word comes first, largest step first
+    wire [383:0] turn_four;
+    wire [255:0] turn_two;
+    wire [191:0] turn_one;
+
+    generate
+        for (k = 0; k < 6; k = k + 1) begin : rotate_four
+            assign turn_four[64*k+63:64*k] = word[2] ? window[64*((k+4)%8)+63:64*((k+4)%8)] : window[64*k+63:64*k];
+        end
+    endgenerate
+
+    assign turn_two = word[1] ? turn_four[383:128] : turn_four[255:0];
+    assign turn_one = word[0] ? turn_two[255:64] : turn_two[191:0];
 
     assign need_first = end_first[7:6] + {1'b0, |end_first[5:0]};
     assign need_second = end_second[8:6] + {2'b00, |end_second[5:0]};
@@ -155,7 +178,9 @@ module cfs_fill_group #(
     assign room_second = (block[1:0] == 2'd3) ? (position < limit_less) : room_first;
 
     assign want_one = ready & fits_first & room_first & row_ok_two;
-    assign want_two = want_one & fits_second & room_second & row_ok_three;
+    // With three pairs or more, two blocks start at an even channel, so a pair never swaps them.
+    // Fewer pairs take two blocks from any channel, since a single decoder often leaves the cursor odd.
+    assign want_two = want_one & ~((EVEN_PAIRS == 1) & block[0]) & fits_second & room_second & row_ok_three;
 
     // Describe the next two blocks for the decoders, slot = position mod 4
     wire [8:0]  block_one;
@@ -166,11 +191,19 @@ module cfs_fill_group #(
     assign tag_first = {block[7:2], block[3:2], block[1:0], GROUP[1:0]};
     assign tag_second = {block_one[7:2], block_one[3:2], block_one[1:0], GROUP[1:0]};
 
-    assign view_offset = offset;
-    assign view_width_first = width_first;
-    assign view_width_second = width_second;
-    assign view_tag_first = tag_first;
-    assign view_tag_second = tag_second;
+    // Hold the view of the cursor for a decoder granted now
+    // The decoder reads it in the next cycle through its registered group select, which keeps
+    // the allocation off the view bits and the wide rotation off the alignment shift.
+    always @(posedge clk) begin
+        if (want_one) begin
+            view <= turn_one;
+            view_offset <= offset;
+            view_width_first <= width_first;
+            view_width_second <= width_second;
+            view_tag_first <= tag_first;
+            view_tag_second <= tag_second;
+        end
+    end
 
     // Advance by one block
     wire [7:0]  one_end_first;
@@ -196,15 +229,80 @@ module cfs_fill_group #(
     assign step_two = init_go | (ready & (grant_count == 2'd2));
     assign block_next = step_two ? block_two : block_one;
 
-    // Fetch words in order while the window has room
-    wire [8:0]  fetch_ahead;
+    // Look up the widths for the next cursor, or take them from the first row
+    always @(posedge clk) begin
+        if (row_take & need_init) begin
+            width_two <= row_widths[3:0];
+            width_three <= row_widths[7:4];
+        end else if (step_two) begin
+            width_two <= width_at_four;
+            width_three <= width_at_five;
+        end else if (step_one) begin
+            width_two <= width_at_three;
+            width_three <= width_at_four;
+        end else begin
+            width_two <= width_at_two;
+            width_three <= width_at_three;
+        end
+    end
 
-    assign fetch_ahead = fetch - {1'b0, word};
-    assign fetch_first = started & ~need_init & ~fetch[8] & (fetch_ahead < 9'd8) & ~(ready & block[8]);
-    assign fetch_second = fetch_first & (fetch[7:0] != 8'd255) & (fetch_ahead < 9'd7);
+    // Fetch words in order while the window has room
+    // The requests are registered and follow the fetch pointer and cursor word of the next cycle.
+    // Both depend on late grants, so the room is checked for every outcome and the grants pick one.
+    wire [8:0]  word_step_one;
+    wire [8:0]  word_step_two;
+    wire [8:0]  ahead [0:2];
+    wire        fetch_allowed;
+    reg  [8:0]  first_room;
+    reg  [8:0]  second_room;
+    reg  [1:0]  cursor_step;
+    reg  [1:0]  fetch_step;
+    reg         first_next;
+    reg         second_next;
+    reg  [2:0]  bank_next;
+    integer     a;
+    integer     f;
+
+    assign word_step_one = {1'b0, word} + {7'd0, end_first[7:6]};
+    assign word_step_two = {1'b0, word} + {6'd0, end_second[8:6]};
+    assign ahead[0] = fetch - {1'b0, word};
+    assign ahead[1] = fetch - word_step_one;
+    assign ahead[2] = fetch - word_step_two;
+    assign fetch_allowed = started & ~need_init & ~(ready & block[8]);
     assign fetch_word = fetch[7:0];
 
-    assign busy = started & (need_init | init_go | row_request | row_wait | fetch_first | want_one);
+    always @(*) begin
+        for (a = 0; a < 3; a = a + 1) begin
+            for (f = 0; f < 3; f = f + 1) begin
+                first_room[3*a+f] = (fetch < 9'd256 - f[8:0]) & (ahead[a] < 9'd8 - f[8:0]);
+                second_room[3*a+f] = (fetch < 9'd255 - f[8:0]) & (ahead[a] < 9'd7 - f[8:0]);
+            end
+        end
+        cursor_step = step_two ? 2'd2 : step_one ? 2'd1 : 2'd0;
+        fetch_step = (grant_first & grant_second) ? 2'd2 : grant_first ? 2'd1 : 2'd0;
+        if (row_take & need_init) begin
+            first_next = 1'b1;
+            second_next = row_address[13:6] != 8'd255;
+            bank_next = row_address[8:6] + {GROUP[1:0], 1'b0};
+        end else begin
+            first_next = fetch_allowed & first_room[3*cursor_step+fetch_step];
+            second_next = fetch_allowed & second_room[3*cursor_step+fetch_step];
+            bank_next = fetch[2:0] + {GROUP[1:0], 1'b0} + {1'b0, fetch_step};
+        end
+    end
+
+    // Request by bank, so that the arbiter needs no address compare
+    always @(posedge clk) begin
+        if (reset | setup) begin
+            fetch_first <= 8'd0;
+            fetch_second <= 8'd0;
+        end else begin
+            fetch_first <= {8{first_next}} & (8'd1 << bank_next);
+            fetch_second <= {8{second_next}} & (8'd1 << (bank_next + 3'd1));
+        end
+    end
+
+    assign busy = started & (need_init | init_go | row_request | row_wait | (|fetch_first) | want_one);
 
     // Line and row state
     always @(posedge clk) begin
@@ -215,6 +313,7 @@ module cfs_fill_group #(
             ready <= 1'b0;
             next_row <= 5'd0;
             row_loaded <= 2'b00;
+            row_settled <= 2'b00;
             row_wait <= 1'b0;
         end else if (setup) begin
             started <= ~setup_dropped;
@@ -223,9 +322,11 @@ module cfs_fill_group #(
             ready <= 1'b0;
             next_row <= {1'b0, setup_group};
             row_loaded <= 2'b00;
+            row_settled <= 2'b00;
             row_wait <= 1'b0;
         end else begin
             init_go <= row_take & need_init;
+            row_settled <= row_loaded;
             if (row_take)
                 need_init <= 1'b0;
             if (init_go)

@@ -1,59 +1,51 @@
 // Block decoder
 
 module cfs_fill_unpack (
-    input  wire         clk,
-    input  wire         load,
-    input  wire [119:0] block,
+    input  wire [120:0] block,
     input  wire [3:0]   width,
-    output reg  [111:0] samples
+    output wire [111:0] samples
 );
 
-    // Split into four pairs of samples
-    wire [119:0] upper_half;
-    wire [59:0]  lower_pair;
-    wire [59:0]  upper_pair;
-    reg  [119:0] quarter_bits;
-    reg  [3:0]   quarter_width;
-    reg          quarter_load;
-
-    assign upper_half = block >> {width, 2'b00};
-    assign lower_pair = block[59:0] >> {width, 1'b0};
-    assign upper_pair = upper_half[59:0] >> {width, 1'b0};
-
-    always @(posedge clk) begin
-        quarter_load <= load;
-        if (load) begin
-            quarter_bits <= {upper_pair[29:0], upper_half[29:0], lower_pair[29:0], block[29:0]};
-            quarter_width <= width;
-        end
-    end
-
-    // Separate the samples and sign-extend them to 14 bits
-    wire [111:0] extended;
+    // Bit 0 of block is the top header bit, sample t starts at bit t*width+1.
+    // Each field is taken with the bit below it, which is the sign of the sample before.
+    // The header bit is zero for width 0, so an empty block gives zero samples.
+    wire [14:0]  field [0:7];
+    wire [7:0]   sign;
     wire [13:0]  keep;
-    wire [13:0]  top;
 
-    genvar q;
+    assign field[0] = block[14:0];
+
     genvar t;
+    genvar k;
     generate
-        for (t = 0; t < 14; t = t + 1) begin : keep_bit
-            assign keep[t] = t < quarter_width;
-            assign top[t] = quarter_width == t + 1;
+        for (t = 1; t < 8; t = t + 1) begin : shift
+            // Shift by t*width, largest step first so each stage keeps only the bits still needed
+            localparam WIDE3 = 15 + 7 * t;
+            localparam WIDE2 = 15 + 3 * t;
+            localparam WIDE1 = 15 + t;
+            wire [WIDE3-1:0] step3;
+            wire [WIDE2-1:0] step2;
+            wire [WIDE1-1:0] step1;
+
+            assign step3 = width[3] ? block[8*t+WIDE3-1:8*t] : block[WIDE3-1:0];
+            assign step2 = width[2] ? step3[4*t+WIDE2-1:4*t] : step3[WIDE2-1:0];
+            assign step1 = width[1] ? step2[2*t+WIDE1-1:2*t] : step2[WIDE1-1:0];
+            assign field[t] = width[0] ? step1[t+14:t] : step1[14:0];
+            assign sign[t-1] = field[t][0];
         end
-        for (q = 0; q < 4; q = q + 1) begin : pair
-            wire [29:0] bits = quarter_bits[30*q+29:30*q];
-            wire [29:0] shifted = bits >> quarter_width;
-            for (t = 0; t < 2; t = t + 1) begin : sample
-                wire [13:0] field = (t == 0) ? bits[13:0] : shifted[13:0];
-                wire        sign = |(field & top);
-                assign extended[14*(2*q+t)+13:14*(2*q+t)] = (keep & field) | (~keep & {14{sign}});
+
+        for (k = 0; k < 14; k = k + 1) begin : mask
+            assign keep[k] = width > k;
+        end
+
+        // Sign-extend each sample above its width
+        for (t = 0; t < 8; t = t + 1) begin : extend
+            for (k = 0; k < 14; k = k + 1) begin : bits
+                assign samples[14*t+k] = keep[k] ? field[t][k+1] : sign[t];
             end
         end
     endgenerate
 
-    always @(posedge clk) begin
-        if (quarter_load)
-            samples <= extended;
-    end
+    assign sign[7] = block[{width, 3'b000}];
 
 endmodule

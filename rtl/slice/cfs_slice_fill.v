@@ -166,8 +166,8 @@ module cfs_slice_fill #(
     );
 
     // Banks and arbiter
-    wire [3:0]   fetch_first;
-    wire [3:0]   fetch_second;
+    wire [31:0]  fetch_first;
+    wire [31:0]  fetch_second;
     wire [31:0]  fetch_word;
     wire [3:0]   grant_first;
     wire [3:0]   grant_second;
@@ -218,6 +218,8 @@ module cfs_slice_fill #(
     endgenerate
 
     // Group fetch engines
+    localparam EVEN_PAIRS = (DECODERS / 2 >= 3) ? 1 : 0;
+
     wire [3:0]   want_one;
     wire [3:0]   want_two;
     wire [7:0]   grant_count;
@@ -244,7 +246,8 @@ module cfs_slice_fill #(
             end
 
             cfs_fill_group #(
-                .GROUP (j)
+                .GROUP      (j),
+                .EVEN_PAIRS (EVEN_PAIRS)
             ) engine (
                 .clk               (clk),
                 .reset             (reset),
@@ -262,8 +265,8 @@ module cfs_slice_fill #(
                 .row_group         (row_group),
                 .row_half          (row_half),
                 .row_data          (table_read_data[128*(j%2)+127:128*(j%2)]),
-                .fetch_first       (fetch_first[j]),
-                .fetch_second      (fetch_second[j]),
+                .fetch_first       (fetch_first[8*j+7:8*j]),
+                .fetch_second      (fetch_second[8*j+7:8*j]),
                 .fetch_word        (fetch_word[8*j+7:8*j]),
                 .grant_first       (grant_first[j]),
                 .grant_second      (grant_second[j]),
@@ -288,9 +291,10 @@ module cfs_slice_fill #(
     localparam UNITS = (DECODERS + 1) / 2;
 
     wire [4*UNITS-1:0]      unit_group;
-    wire [UNITS-1:0]        unit_load;
-    wire [UNITS-1:0]        unit_two;
-    wire [DECODERS-1:0]     result_valid;
+    wire [3:0]              two_granted;
+    wire [4*DECODERS-1:0]   result_group;
+    wire [4*DECODERS-1:0]   result_slot;
+    wire [DECODERS-1:0]     result_pass;
     wire [12*DECODERS-1:0]  result_tag;
     wire [112*DECODERS-1:0] result;
     wire [UNITS-1:0]        decoder_busy;
@@ -304,8 +308,7 @@ module cfs_slice_fill #(
         .want_two    (want_two),
         .grant_count (grant_count),
         .unit_group  (unit_group),
-        .unit_load   (unit_load),
-        .unit_two    (unit_two)
+        .two_granted (two_granted)
     );
 
     generate
@@ -313,21 +316,23 @@ module cfs_slice_fill #(
             localparam SIZE = (2 * d + 1 < DECODERS) ? 2 : 1;
 
             cfs_fill_decoder #(
-                .SIZE (SIZE)
+                .SIZE       (SIZE),
+                .EVEN_PAIRS (EVEN_PAIRS)
             ) unit (
                 .clk          (clk),
                 .reset        (reset),
                 .flush        (setup_valid),
-                .load         (unit_load[d]),
-                .load_two     (unit_two[d]),
                 .group_select (unit_group[4*d+3:4*d]),
+                .two_granted  (two_granted),
                 .view         (view),
                 .offset       (view_offset),
                 .width_first  (view_width_first),
                 .width_second (view_width_second),
                 .tag_first    (view_tag_first),
                 .tag_second   (view_tag_second),
-                .result_valid (result_valid[2*d+SIZE-1:2*d]),
+                .result_group (result_group[8*d+4*SIZE-1:8*d]),
+                .result_slot  (result_slot[8*d+4*SIZE-1:8*d]),
+                .result_pass  (result_pass[2*d+SIZE-1:2*d]),
                 .result_tag   (result_tag[24*d+12*SIZE-1:24*d]),
                 .result       (result[224*d+112*SIZE-1:224*d]),
                 .busy         (decoder_busy[d])
@@ -350,7 +355,9 @@ module cfs_slice_fill #(
                 .reset            (reset),
                 .setup            (setup_valid),
                 .setup_position   (setup_position),
-                .result_valid     (result_valid),
+                .result_group     (result_group),
+                .result_slot      (result_slot),
+                .result_pass      (result_pass),
                 .result_tag       (result_tag),
                 .result           (result),
                 .decoded_position (decoded_position[7*j+6:7*j]),
