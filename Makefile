@@ -43,9 +43,12 @@ function-encoder:
 
 ci-function: function-top function-slice function-encoder
 
-# Constraints before routing: the encoder on its synthesized netlist, the top on its own
-early-encoder-synth:
-	$(MAKE) --no-print-directory -f flow/Makefile.partitions synth-encoder
-	signoff run signoff/cfs_encoder.toml --early build/flow/cfs_encoder/results/1_synth.v
+# Constraints before routing, on each level's quick CI placement or synthesized netlist
+ci-place-slice:
+	$(MAKE) --no-print-directory -f flow/Makefile.partitions ci-place
 
-ci-early: early-encoder-synth early-top-synth
+ci-place-encoder:
+	$(MAKE) --no-print-directory -f flow/Makefile.partitions ci-place-encoder
+
+ci-early: ci-place-slice ci-place-encoder
+	$(MAKE) --no-print-directory -f flow/Makefile.top early-top-synth

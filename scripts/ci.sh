@@ -5,44 +5,55 @@ cd "$(dirname "$0")/.."
 
 logs=build/ci
 mkdir -p "$logs"
-passed=0
-failed=0
-failures=()
+rm -f "$logs"/*.status
 
-# Run one check, keep its log, and count it
+# Run one check, keep its log and its outcome
 run_check() {
     local name=$1
     shift
     local started=$SECONDS
     echo "ci: $name started"
     if "$@" >"$logs/$name.log" 2>&1; then
-        passed=$((passed + 1))
+        echo pass >"$logs/$name.status"
         echo "ci: $name passed in $((SECONDS - started)) s"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
+        echo fail >"$logs/$name.status"
         echo "ci: $name FAILED in $((SECONDS - started)) s, last lines of $logs/$name.log:"
         tail -n 25 "$logs/$name.log" | sed 's/^/    /'
     fi
 }
 
-# Locked limits
+# Locked limits and the four-state reset check
 run_check lock signoff lock
-
-# Testbench, coverage and mutants at every level, side by side
-run_check function make -j3 ci-function
-
-# Four-state reset check
 run_check xcheck bash scripts/xcheck.sh
 
-# Slice through global placement, with its flow checks
-run_check slice-place make ci-place
+# Function checks and layout checks side by side
+# The function group runs the bench and mutants of every level; the layout group places the
+# partitions quickly, checks the slice's floorplan and scan targets, and runs the early
+# constraint checks of all three levels.
+run_check function make -j3 ci-function &
+run_check layout make -j2 ci-early &
+wait
 
-# Floorplan and scan targets on the placed slice
-run_check slice-floorplan make ci-floorplan
-
-# Constraints of every level before routing
-run_check early make -j3 ci-early
+# Count the outcomes
+passed=0
+failed=0
+failures=()
+for status in "$logs"/*.status; do
+    name=$(basename "$status" .status)
+    if [ "$(cat "$status")" = pass ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+    fi
+done
+for name in lock xcheck function layout; do
+    if [ ! -f "$logs/$name.status" ]; then
+        failed=$((failed + 1))
+        failures+=("$name (no outcome)")
+    fi
+done
 
 echo "ci: failed checks: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -12,14 +12,14 @@ gds = "build/flow/cfs_top/results/6_final.gds"
 name = "cfs_slice"
 lef = "build/flow/cfs_top/views/cfs_slice.lef"
 gds = "build/flow/cfs_slice/results/6_final.gds"
-lib = { slow = "build/flow/cfs_top/views/cfs_slice_ss.lib", fast = "build/flow/cfs_top/views/cfs_slice_ff.lib" }
+lib = { slow = "build/flow/cfs_top/views/cfs_slice_ss.lib", typical = "build/flow/cfs_top/views/cfs_slice_tt.lib", fast = "build/flow/cfs_top/views/cfs_slice_ff.lib" }
 report = "build/signoff/cfs_slice/report.json"
 
 [[macro]]
 name = "cfs_encoder"
 lef = "build/flow/cfs_top/views/cfs_encoder.lef"
 gds = "build/flow/cfs_encoder/results/6_final.gds"
-lib = { slow = "build/flow/cfs_top/views/cfs_encoder_ss.lib", fast = "build/flow/cfs_top/views/cfs_encoder_ff.lib" }
+lib = { slow = "build/flow/cfs_top/views/cfs_encoder_ss.lib", typical = "build/flow/cfs_top/views/cfs_encoder_tt.lib", fast = "build/flow/cfs_top/views/cfs_encoder_ff.lib" }
 report = "build/signoff/cfs_encoder/report.json"
 
 # SRAMs inside the partitions, with the project's own models

@@ -1,11 +1,11 @@
 # Partition abstract and timing view
 
 # Run through the partition's own flow settings ('make run'), once for each corner.
-# VIEW_CORNER is slow or fast, ABSTRACT_SOURCE the stage to read, VIEW_SDC the mode's
+# VIEW_CORNER is slow, typical or fast, ABSTRACT_SOURCE the stage to read, VIEW_SDC the mode's
 # constraints, and VIEWS_DIR the output folder.
 set name $::env(DESIGN_NAME)
 set corner $::env(VIEW_CORNER)
-set suffix [dict get {slow ss fast ff} $corner]
+set suffix [dict get {slow ss typical tt fast ff} $corner]
 set stage $::env(ABSTRACT_SOURCE)
 set views $::env(VIEWS_DIR)
 file mkdir $views
@@ -14,8 +14,13 @@ file mkdir $views
 # A session with both corners loaded gives the fast view the slow clock-to-output.
 read_db $::env(RESULTS_DIR)/$stage.odb
 source $::env(PLATFORM_TCL)
-set lib_key [string toupper $corner]_LIB_FILES
-foreach lib $::env($lib_key) {
+# The typical corner takes the platform's TT cells and the SRAMs' only view.
+if {$corner eq "typical"} {
+  set corner_libs [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+} else {
+  set corner_libs $::env([string toupper $corner]_LIB_FILES)
+}
+foreach lib $corner_libs {
   read_liberty $lib
 }
 puts "Views: $name from $stage at the $corner corner"
