@@ -44,11 +44,11 @@ function-encoder:
 ci-function: function-top function-slice function-encoder
 
 # Constraints before routing, on each level's quick CI placement or synthesized netlist
-ci-place-slice:
+ci-slice-place:
 	$(MAKE) --no-print-directory -f flow/Makefile.partitions ci-place
 
-ci-place-encoder:
+ci-encoder-place:
 	$(MAKE) --no-print-directory -f flow/Makefile.partitions ci-place-encoder
 
-ci-early: ci-place-slice ci-place-encoder
+ci-early: ci-slice-place ci-encoder-place
 	$(MAKE) --no-print-directory -f flow/Makefile.top early-top-synth
