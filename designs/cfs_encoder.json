@@ -26,6 +26,7 @@
     "top": "cfs_tb",
     "files": [
       "model/cfs_model.sv",
+      "rtl/models/fakeram_256x64.v",
       "rtl/top/*.v",
       "rtl/slice/*.v",
       "tb/cfs_tb.sv"

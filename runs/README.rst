@@ -55,6 +55,15 @@ that the stage did not produce the figure.
      - 
      - 
      - 188.8 x 189.0 um, 47.1%
+   * - `slice-place-2`_
+     - slice
+     - placement
+     - -16.2
+     - -379
+     - -7.4
+     - 
+     - 
+     - 75,523 cells, 47.1%
    * - `top-grt-1`_
      - top
      - global route
@@ -90,3 +99,4 @@ that the stage did not produce the figure.
 .. _bench-1: bench-1.rst
 .. _bench-2: bench-2.rst
 .. _top-grt-1: top-grt-1.rst
+.. _slice-place-2: slice-place-2.rst

@@ -61,10 +61,17 @@ set_output_delay {*}$ring -max [expr {0.40 * $ring_period}] [get_ports {ring_in_
 set_output_delay {*}$ring -min 0 [get_ports {ring_in_ready ring_out_valid ring_out_data*}]
 
 # Scan ports, south edge
-set_input_delay {*}$core -max [expr {0.40 * $core_period}] [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max [expr {0.40 * $core_period}] [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# Chains 0 to 7 are on the core clock and chain 8 on the ring clock.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core -max [expr {0.40 * $core_period}] $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max [expr {0.40 * $core_period}] $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$ring -max [expr {0.40 * $ring_period}] [get_ports {scan_in[8]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$ring -max [expr {0.40 * $ring_period}] [get_ports {scan_out[8]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[8]}]
 
 # Asynchronous resets
 # Each reset enters a two-flop synchronizer, so only a bound of one period of its clock is kept.

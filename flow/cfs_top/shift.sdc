@@ -33,18 +33,19 @@ set ring [at_mean_arrival ring_clk]
 set budget [expr {0.40 * $shift_period}]
 
 # Core-domain ports
-set core_inputs [get_ports {smp_valid* smp_data* smp_first* req_valid req_data* out_credit scan_in*}]
-set core_outputs [get_ports {smp_ready* req_ready out_valid out_data* out_active scan_out*}]
+# Chains 0 to 7 are on the core clock and chain 8 on the ring clock.
+set core_inputs [get_ports {smp_valid* smp_data* smp_first* req_valid req_data* out_credit scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_outputs [get_ports {smp_ready* req_ready out_valid out_data* out_active scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core -max $budget $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max $budget $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 # Ring-domain ports
-set_input_delay {*}$ring -max $budget [get_ports {ring_in_valid ring_in_data*}]
-set_input_delay {*}$ring -min 0 [get_ports {ring_in_valid ring_in_data*}]
-set_output_delay {*}$ring -max $budget [get_ports {ring_in_ready ring_out_valid ring_out_data*}]
-set_output_delay {*}$ring -min 0 [get_ports {ring_in_ready ring_out_valid ring_out_data*}]
+set_input_delay {*}$ring -max $budget [get_ports {ring_in_valid ring_in_data* scan_in[8]}]
+set_input_delay {*}$ring -min 0 [get_ports {ring_in_valid ring_in_data* scan_in[8]}]
+set_output_delay {*}$ring -max $budget [get_ports {ring_in_ready ring_out_valid ring_out_data* scan_out[8]}]
+set_output_delay {*}$ring -min 0 [get_ports {ring_in_ready ring_out_valid ring_out_data* scan_out[8]}]
 
 # Asynchronous resets
 # Each reset enters a two-flop synchronizer, so only a bound of one period of its clock is kept.

@@ -26,6 +26,11 @@ yosys read_slang {*}[glob rtl/common/*.v] {*}[glob rtl/top/*.v] {*}[glob rtl/enc
     {*}[glob rtl/models/*.v] --top cfs_top --blackboxed-module cfs_encoder --blackboxed-module cfs_slice
 yosys hierarchy -top cfs_top
 
+# Drop parameters from the black-box instances
+# A hardened block has no parameters, and the elaborator leaves its own values on the instances.
+yosys setparam -unset DECODERS t:cfs_slice
+yosys setparam -unset k t:cfs_encoder
+
 # Map to the primary flavour
 yosys synth -flatten -top cfs_top
 yosys dfflibmap -liberty $flop_plain -dont_use *DFFHQx4*
