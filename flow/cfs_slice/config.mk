@@ -47,3 +47,5 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/place_repair.tcl
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
+
+include $(FLOW_COMMON)/partition_backend.mk

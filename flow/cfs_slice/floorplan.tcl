@@ -70,11 +70,19 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Write link, west edge over the table
-# The pins sit on M6, which the table does not block, and the link runs east over it.
+# Write link, west edge between the table and the lower banks
+# The pins sit on M4, like the east pins, so that the mirrored copies at the top keep every pin
+# on its track (M4 and M6 tracks do not mirror onto themselves together). The SRAMs block M4,
+# so the row stands in the gap between the table's keep-out and the lower banks' keep-out.
 set link_pins {wl_valid wl_kind wl_event wl_group wl_addr wl_data}
-set link_span [expr {[llength [pin_names $link_pins]] * 0.128 * 1.3}]
-place_pin_row $link_pins west M6 [expr {($table_y + $table_top + $link_span) / 2}] 0.128 -1
+set link_pitch 0.096
+set link_span [expr {[llength [pin_names $link_pins]] * $link_pitch}]
+set gap_low [expr {$table_top + $::env(MACRO_ROWS_HALO_Y) + 1.0}]
+set gap_high [expr {$lower_y - $::env(MACRO_ROWS_HALO_Y) - 1.0}]
+if {$gap_high - $gap_low < $link_span} {
+  utl::error FLW 921 "the west gap of [expr {$gap_high - $gap_low}] um holds no link row of $link_span um"
+}
+place_pin_row $link_pins west M4 [expr {($gap_low + $gap_high + $link_span) / 2}] $link_pitch -1
 
 # Requests, issue, gather and event ends, east edge from the north end
 set pitch 0.192
