@@ -33,13 +33,13 @@ xcheck:
 
 # Function checks of each level, for CI
 function-top:
-	signoff run signoff/cfs_top.toml --only lock,design,bench,mutants -j 4 --out build/ci/function_top
+	signoff run signoff/cfs_top.toml --only lock,design,bench,mutants,coverage -j 4 --out build/ci/function_top
 
 function-slice:
-	signoff run signoff/cfs_slice.toml --only lock,design,bench -j 2 --out build/ci/function_slice
+	signoff run signoff/cfs_slice.toml --only lock,design,bench,coverage -j 2 --out build/ci/function_slice
 
 function-encoder:
-	signoff run signoff/cfs_encoder.toml --only lock,design,bench -j 2 --out build/ci/function_encoder
+	signoff run signoff/cfs_encoder.toml --only lock,design,bench,coverage -j 2 --out build/ci/function_encoder
 
 ci-function: function-top function-slice function-encoder
 

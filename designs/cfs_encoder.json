@@ -22,6 +22,13 @@
     "active": "high",
     "sync": true
   },
+  "more_resets": [
+    {
+      "port": "ring_reset",
+      "active": "high",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "cfs_tb",
     "files": [

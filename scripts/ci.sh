@@ -28,7 +28,7 @@ run_check lock signoff lock
 run_check xcheck bash scripts/xcheck.sh
 
 # Function checks and layout checks side by side
-# The function group runs the bench and mutants of every level; the layout group places the
+# The function group runs the bench, coverage and mutants of every level; the layout group places the
 # partitions quickly, checks the slice's floorplan and scan targets, and runs the early
 # constraint checks of all three levels.
 run_check function make -j3 ci-function &

@@ -48,11 +48,19 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.50
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
 # Clock tree
 # Port budgets follow the built tree, so the constraints are read again before repair.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 export TOP_SDC = $(SDC_FILE)
+# The views' hold at the partition pins is their own, so the top repairs to 10 ps of margin.
+export HOLD_SLACK_MARGIN = 10
+
+# Routing and GDS
+export SKIP_REPORT_METRICS = 1
+export GDS_ALLOW_EMPTY = fakeram.*
