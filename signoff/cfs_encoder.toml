@@ -60,3 +60,24 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# Register ring crossings
+# The ring station's two handshakes send one toggle each way through two-flop synchronizers.
+[[crossing]]
+scheme = "synchroniser"
+from = ["station.read_acknowledge_core", "station.read_request", "station.write_acknowledge_core", "station.write_request"]
+reason = "request and acknowledge toggles of the ring station's read and write handshakes"
+
+# The hold register changes only between a synchronized request and its acknowledge, and the ring
+# side copies it only once the synchronized acknowledge has arrived.
+[[crossing]]
+scheme = "qualified"
+from = ["station.hold"]
+reason = "core values held for the ring side, taken when the synchronized read acknowledge arrives"
+
+# The ring side loads the write word and its code only while no write is in flight, and the core
+# applies them on the edge of the synchronized write request.
+[[crossing]]
+scheme = "qualified"
+from = ["station.write_value", "station.write_code"]
+reason = "ring write word and target, held until the synchronized write request has been acknowledged"

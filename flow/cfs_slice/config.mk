@@ -26,7 +26,10 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DF
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(FLOW_COMMON)/synth.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 943
-export CLOCK_GATE_MIN_FLOPS = 16
+# Enables stay as load muxes and only the RTL's own clock gates are built. The tree builder
+# balanced the inferred gates against the free branches with chains of delay buffers, which took
+# the encoder's insertion delay to 600 ps and its register skew to 120 ps.
+export CLOCK_GATE_MIN_FLOPS = 0
 
 # Floorplan
 export CELL_UTILIZATION = 48

@@ -31,7 +31,10 @@ export LAYER_PARASITICS_FILE = $(TOP_DIR)/set_rc.tcl
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(FLOW_COMMON)/synth.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 943
-export CLOCK_GATE_MIN_FLOPS = 16
+# Enables stay as load muxes and only the RTL's own clock gates are built. The tree builder
+# balanced the inferred gates against the free branches with chains of delay buffers, which took
+# the encoder's insertion delay to 600 ps and its register skew to 120 ps.
+export CLOCK_GATE_MIN_FLOPS = 0
 
 # Floorplan
 export CHANNEL_WIDTH = 12

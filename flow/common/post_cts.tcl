@@ -64,6 +64,9 @@ foreach entry $::sram_clock_pins {
   puts "SRAM $inst_name clk on [$best getName] ([llength $leaves] leaf nets under $net_name)"
 }
 
+# Stitch the chains again by clock leaf
+source $::env(FLOW_COMMON)/scan_restitch.tcl
+
 # Read the constraints again with the tree built
 # Port delays count from the mean clock arrival at the registers, which exists only now.
 set ::clock_tree_built 1

@@ -40,20 +40,24 @@ splitnets
 yosys rename -wire t:\$_*DFF*
 
 # Gate wide enable groups
-clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE \
-  -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+# A setting of 0 leaves the enables as load muxes, and only the RTL's own gates remain.
+set inferred_gates ""
+if {$::env(CLOCK_GATE_MIN_FLOPS) > 0} {
+  clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE \
+    -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 
-# Tie every inferred gate's test pin to scan_en
-# Shift must reach every flop, so each gate opens while scan_en is high.
-yosys cd $::env(DESIGN_NAME)
-set inferred_gates [tee -q -s result.string select -list t:ICGx1_ASAP7_75t_R]
-foreach gate [split [string trim $inferred_gates] "\n"] {
-  if {$gate eq ""} {
-    continue
+  # Tie every inferred gate's test pin to scan_en
+  # Shift must reach every flop, so each gate opens while scan_en is high.
+  yosys cd $::env(DESIGN_NAME)
+  set inferred_gates [tee -q -s result.string select -list t:ICGx1_ASAP7_75t_R]
+  foreach gate [split [string trim $inferred_gates] "\n"] {
+    if {$gate eq ""} {
+      continue
+    }
+    connect -port [lindex [split $gate /] end] SE scan_en
   }
-  connect -port [lindex [split $gate /] end] SE scan_en
+  yosys cd
 }
-yosys cd
 puts "Inferred clock gates: [llength [split [string trim $inferred_gates] "\n"]]"
 
 # Map flops
