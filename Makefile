@@ -10,6 +10,9 @@ all: ci
 # Partition and top flows
 -include flow/Makefile.partitions
 -include flow/Makefile.top
+-include flow/Makefile.scan
+-include flow/Makefile.flat
+-include flow/Makefile.targets
 
 # Continuous integration, as the README gives it
 ci:
@@ -52,3 +55,42 @@ ci-encoder-place:
 
 ci-early: ci-slice-place ci-encoder-place
 	$(MAKE) --no-print-directory -f flow/Makefile.top early-top-synth
+
+# Whole sign-off, from a clean checkout
+# Partitions to GDS, their views one corner per session, the top to GDS, the sign-off command
+# on every level, then the project's own checks. It takes hours and runs outside CI.
+.PHONY: signoff layout signoff-runs own-checks handoff
+
+layout:
+	$(MAKE) --no-print-directory -j2 finish-slice finish-encoder
+	$(MAKE) --no-print-directory -f flow/Makefile.top views
+	$(MAKE) --no-print-directory -f flow/Makefile.top finish-top
+
+signoff-runs:
+	signoff run signoff/cfs_slice.toml -j 4
+	signoff run signoff/cfs_encoder.toml -j 4
+	signoff run signoff/cfs_top.toml -j 4
+
+own-checks:
+	$(MAKE) --no-print-directory scan-flush
+	$(MAKE) --no-print-directory flat-timing
+	$(MAKE) --no-print-directory targets
+	bash scripts/xcheck.sh
+
+signoff: layout
+	$(MAKE) --no-print-directory -k signoff-runs own-checks
+
+# Hand-off views of every level
+# GDS, abstract, Liberty per corner, netlist, parasitics and constraints, copied from the builds.
+HANDOFF = build/handoff
+
+handoff:
+	mkdir -p $(HANDOFF)
+	for level in cfs_slice cfs_encoder cfs_top; do \
+		mkdir -p $(HANDOFF)/$$level && \
+		cp build/flow/$$level/results/6_final.gds build/flow/$$level/results/6_final.v \
+			build/flow/$$level/results/6_final.spef build/flow/$$level/results/6_final.odb \
+			$(HANDOFF)/$$level/ && \
+		cp flow/$$level/func.sdc flow/$$level/shift.sdc $(HANDOFF)/$$level/ || exit 1; \
+	done
+	cp build/flow/cfs_top/views/*.lef build/flow/cfs_top/views/*.lib $(HANDOFF)/

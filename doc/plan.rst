@@ -147,6 +147,19 @@ station and the logic that wakes the root gate run on the free clock. The
 gather registers of the top are gated by their valid. This lets an idle slice
 or encoder stop its clock near the root.
 
+Synthesis infers no further gates, so every other register enable is a load
+mux. The tree builder puts clock gates on a tree of their own and balances the
+free branches against them with chains of delay buffers. With 120 inferred
+gates in the encoder, that gave 264 to 658 ps of insertion delay and a root gate
+enable that arrived 204 ps late, so only the gates above remain.
+
+Each SRAM clock pin is taken off its net before the tree is built and joined to
+the register tree after it (a bank SRAM to its bank gate, a transpose SRAM to
+the leaf nearest to its pin), because the tree builder would otherwise give the
+SRAMs a tree of their own, clocked well ahead of the flops that they talk to.
+After the tree, the scan chains are stitched again with the flops of each
+clock leaf together, so that few scan links cross between leaves.
+
 Every clock gate is opened by any of these:
 
 * its own enable,

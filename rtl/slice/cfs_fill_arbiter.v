@@ -13,6 +13,7 @@ module cfs_fill_arbiter (
     output wire [3:0]  grant_first,
     output wire [3:0]  grant_second,
     output wire [7:0]  bank_access,
+    output wire [7:0]  bank_request,
     output wire [7:0]  bank_write,
     output wire [63:0] bank_row,
     output reg  [7:0]  arrive_valid,
@@ -122,6 +123,22 @@ module cfs_fill_arbiter (
     end
 
     assign bank_access = access;
+
+    // Requests per bank, for the bank clock gates
+    // A bank with any request grants one of them, so its gate can open on the request alone,
+    // which settles well before the grant does.
+    reg  [7:0]  requested;
+
+    always @(*) begin
+        for (b = 0; b < 8; b = b + 1) begin
+            requested[b] = stream_write[b];
+            for (j = 0; j < 4; j = j + 1) begin
+                requested[b] = requested[b] | first_request[8*j+b] | second_request[8*j+b];
+            end
+        end
+    end
+
+    assign bank_request = requested;
     assign bank_write = stream_write;
     assign bank_row = row;
 

@@ -6,6 +6,7 @@ module cfs_fill_bank (
     input  wire        scan_en,
     input  wire        clock_force,
     input  wire        access,
+    input  wire        request,
     input  wire        write,
     input  wire [7:0]  address,
     input  wire [63:0] write_data,
@@ -16,10 +17,12 @@ module cfs_fill_bank (
     wire [63:0] memory_data;
     reg        read_pending;
 
-    // Open the gate for an access and for the capture after a read
+    // Open the gate for a request and for the capture after a read
+    // Every access comes with a request, and a request that loses arbitration only clocks an
+    // idle SRAM and an output register that holds its value.
     cfs_clock_gate gate (
         .clk         (clk),
-        .enable      (access | read_pending | reset | clock_force),
+        .enable      (request | read_pending | reset | clock_force),
         .test_enable (scan_en),
         .gated_clk   (bank_clk)
     );

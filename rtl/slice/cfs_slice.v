@@ -137,10 +137,23 @@ module cfs_slice #(
     );
 
     // Root clock gate
+    // The gate sits at the top of the tree, so its enable must come straight from registers. The
+    // busy terms are registered on the free clock together with the pin valids, which keeps the
+    // clock running for one cycle after the last work, since an idle core with no input never
+    // becomes busy on its own.
     wire fill_busy;
     wire read_busy;
     wire core_clk;
-    wire core_enable = wl_valid_pin | rq_valid_pin | iss_pop_pin | fill_busy | read_busy | core_reset_pin | clock_force;
+    reg  busy_hold;
+
+    always @(posedge clk) begin
+        if (core_reset_pin)
+            busy_hold <= 1'b1;
+        else
+            busy_hold <= fill_busy | read_busy | wl_valid_pin | rq_valid_pin | iss_pop_pin;
+    end
+
+    wire core_enable = wl_valid_pin | rq_valid_pin | iss_pop_pin | busy_hold | core_reset_pin | clock_force;
 
     cfs_clock_gate root_gate (
         .clk         (clk),

@@ -172,6 +172,7 @@ module cfs_slice_fill #(
     wire [3:0]   grant_first;
     wire [3:0]   grant_second;
     wire [7:0]   bank_access;
+    wire [7:0]   bank_request;
     wire [7:0]   bank_write;
     wire [63:0]  bank_row;
     wire [511:0] bank_data;
@@ -193,6 +194,7 @@ module cfs_slice_fill #(
         .grant_first    (grant_first),
         .grant_second   (grant_second),
         .bank_access    (bank_access),
+        .bank_request   (bank_request),
         .bank_write     (bank_write),
         .bank_row       (bank_row),
         .arrive_valid   (arrive_valid),
@@ -209,6 +211,7 @@ module cfs_slice_fill #(
                 .scan_en     (scan_en),
                 .clock_force (clock_force),
                 .access      (bank_access[b]),
+                .request     (bank_request[b]),
                 .write       (bank_write[b]),
                 .address     (bank_row[8*b+7:8*b]),
                 .write_data  (wl_data),

@@ -143,18 +143,13 @@ module cfs_slice_read (
     end
 
     // Index update, saturating at 512
-    wire         index_clk;
+    // The index and check stages load through enables, not clock gates. Their enables settle late
+    // in the cycle, and a gate's enable must arrive before the gate's own early clock edge.
+    wire         index_load = reset | take_point;
     reg  [159:0] index;
     reg          index_passed;
     wire [159:0] next_index;
     wire [15:0]  passed;
-
-    cfs_clock_gate index_gate (
-        .clk         (clk),
-        .enable      (reset | take_point),
-        .test_enable (scan_en),
-        .gated_clk   (index_clk)
-    );
 
     generate
         for (c = 0; c < 16; c = c + 1) begin : update
@@ -167,9 +162,11 @@ module cfs_slice_read (
         end
     endgenerate
 
-    always @(posedge index_clk) begin
-        index <= next_index;
-        index_passed <= |passed;
+    always @(posedge clk) begin
+        if (index_load) begin
+            index <= next_index;
+            index_passed <= |passed;
+        end
     end
 
     // Window of each group
@@ -205,7 +202,7 @@ module cfs_slice_read (
     endgenerate
 
     // Check stage, loaded as the point leaves the index stage
-    wire         check_clk;
+    wire         check_load = reset | index_advance | start_setup;
     reg  [63:0]  check_slot;
     reg  [127:0] check_sample;
     reg  [95:0]  check_block;
@@ -213,37 +210,35 @@ module cfs_slice_read (
     reg          check_spread;
     reg          check_passed;
 
-    cfs_clock_gate check_gate (
-        .clk         (clk),
-        .enable      (reset | index_advance | start_setup),
-        .test_enable (scan_en),
-        .gated_clk   (check_clk)
-    );
-
     generate
         for (c = 0; c < 16; c = c + 1) begin : check_block_bits
-            always @(posedge check_clk) begin
-                check_block[6 * c + 5:6 * c] <= index[10 * c + 8:10 * c + 3];
+            always @(posedge clk) begin
+                if (check_load)
+                    check_block[6 * c + 5:6 * c] <= index[10 * c + 8:10 * c + 3];
             end
         end
     endgenerate
 
-    always @(posedge check_clk) begin
-        check_slot <= next_slot;
-        check_sample <= next_sample;
-        check_need <= in_window;
-        check_spread <= |group_spread;
-        check_passed <= index_passed;
+    always @(posedge clk) begin
+        if (check_load) begin
+            check_slot <= next_slot;
+            check_sample <= next_sample;
+            check_need <= in_window;
+            check_spread <= |group_spread;
+            check_passed <= index_passed;
+        end
     end
 
     // Free positions follow the point at the check stage
-    always @(posedge check_clk) begin
-        if (reset) begin
-            free_position <= 28'd0;
-        end else if (start_setup) begin
-            free_position <= {4{1'b0, head_group, 2'b00}};
-        end else begin
-            free_position <= lowest_block;
+    always @(posedge clk) begin
+        if (check_load) begin
+            if (reset) begin
+                free_position <= 28'd0;
+            end else if (start_setup) begin
+                free_position <= {4{1'b0, head_group, 2'b00}};
+            end else begin
+                free_position <= lowest_block;
+            end
         end
     end
 
@@ -292,25 +287,18 @@ module cfs_slice_read (
         end
     endgenerate
 
-    // Output queue entries, each on its own clock gate
+    // Output queue entries
     reg  [7:0]   out_write;
     reg  [7:0]   out_read;
     wire [223:0] out_entry [0:7];
 
     generate
         for (k = 0; k < 8; k = k + 1) begin : output_entry
-            wire        entry_clk;
             reg [223:0] entry;
 
-            cfs_clock_gate gate (
-                .clk         (clk),
-                .enable      (reset | (copy & out_write[k])),
-                .test_enable (scan_en),
-                .gated_clk   (entry_clk)
-            );
-
-            always @(posedge entry_clk) begin
-                entry <= copy_data;
+            always @(posedge clk) begin
+                if (reset | (copy & out_write[k]))
+                    entry <= copy_data;
             end
 
             assign out_entry[k] = {224{out_read[k]}} & entry;

@@ -2,12 +2,12 @@
 `timescale 1ns/1ps
 
 // Scan flop and clock gate
-// The flop's output changes 10 ps after the clock edge. In a zero-delay netlist a flop behind a
-// clock gate or tree buffer is clocked some delta cycles late, and would otherwise take its
-// neighbour's new value and shorten the chain.
+// The flop updates with a nonblocking assignment. Clock gates and tree buffers settle before
+// any flop output changes, so a flop clocked some delta cycles late still takes its neighbour's
+// old value and the chain keeps its length in this zero-delay netlist.
 `define SCAN_FLOP(cell) \
 module cell (output reg QN, input D, input SE, input SI, input CLK); \
-    always @(posedge CLK) QN <= #0.01 ~(SE ? SI : D); \
+    always @(posedge CLK) QN <= ~(SE ? SI : D); \
 endmodule
 
 `define CLOCK_GATE(cell) \

@@ -7,8 +7,8 @@ module scan_flush_tb;
     localparam int RING_CHAIN = 8;
     localparam int WINDOW = 256;
 
-    logic             clk = 1'b0;
-    logic             ring_clk = 1'b0;
+    logic              clk = 1'b0;
+    logic              ring_clk = 1'b0;
     logic [CHAINS-1:0] scan_in = '0;
     wire  [CHAINS-1:0] scan_out;
 
@@ -74,7 +74,8 @@ module scan_flush_tb;
     // a falling edge is captured at the next rising edge and reaches scan_out after the chain's
     // length in rising edges, inverted once for every flop.
     for (genvar chain = 0; chain < CHAINS; chain++) begin : chains
-        wire chain_clock = (chain == RING_CHAIN) ? ring_clk : clk;
+        wire   chain_clock = (chain == RING_CHAIN) ? ring_clk : clk;
+        string clock_name = (chain == RING_CHAIN) ? "ring_clk" : "clk";
 
         initial begin
             logic [31:0] source;
@@ -84,6 +85,8 @@ module scan_flush_tb;
             source = 32'h5CA0_0001 + 32'h0101_0101 * chain;
             reference = source;
             errors[chain] = 0;
+
+            // Wait for the lengths
             #1;
             for (int shift = 0; shift < length[chain] + WINDOW; shift++) begin
                 @(negedge chain_clock);
@@ -101,8 +104,9 @@ module scan_flush_tb;
                 source = advance(source);
             end
             $display("scan_flush %s: chain %0d (%s), %0d flops, %0d of %0d bits wrong, %s", level,
-                     chain, chain == RING_CHAIN ? "ring_clk" : "clk", length[chain], errors[chain],
-                     WINDOW, errors[chain] == 0 ? "PASS" : "FAIL");
+                     chain, clock_name, length[chain], errors[chain], WINDOW,
+                     errors[chain] == 0 ? "PASS" : "FAIL");
+            $fflush();
             finished++;
         end
     end
@@ -110,8 +114,10 @@ module scan_flush_tb;
     // Report progress on long chains
     always @(posedge clk) begin
         cycle <= cycle + 1;
-        if (cycle > 0 && cycle % 2000 == 0)
+        if (cycle > 0 && cycle % 1000 == 0) begin
             $display("scan_flush %s: cycle %0d of %0d", level, cycle, longest + WINDOW);
+            $fflush();
+        end
     end
 
     // Give the verdict once every chain is done
@@ -126,9 +132,10 @@ module scan_flush_tb;
         if (failed == 0) begin
             $display("scan_flush %s: %0d chains, PASS", level, CHAINS);
             $finish;
+        end else begin
+            $display("scan_flush %s: %0d chains, FAIL (%0d failed)", level, CHAINS, failed);
+            $fatal(1);
         end
-        $display("scan_flush %s: %0d chains, FAIL (%0d failed)", level, CHAINS, failed);
-        $fatal(1);
     end
 
 endmodule
