@@ -40,6 +40,8 @@ export PRE_FLOORPLAN_TCL = $(PARTITION_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(PARTITION_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
+# Free strip in front of each 64x256 SRAM's pin edge, in um
+export SRAM_PIN_CHANNEL = 8
 export PDN_TCL = $(FLOW_COMMON)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

@@ -1,6 +1,7 @@
 # Encoder macros and pins
 
 source $::env(FLOW_COMMON)/pin_rows.tcl
+source $::env(FLOW_COMMON)/pin_channel.tcl
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -39,6 +40,7 @@ foreach name $buffers y [list $upper_y $lower_y] {
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
+    sram_pin_channel $inst $::env(SRAM_PIN_CHANNEL)
   }
 }
 

@@ -1,6 +1,7 @@
 # Slice macros and pins
 
 source $::env(FLOW_COMMON)/pin_rows.tcl
+source $::env(FLOW_COMMON)/pin_channel.tcl
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -69,6 +70,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
   }
 }
+sram_pin_channel [$block findInst [lindex $tables 0]] $::env(SRAM_PIN_CHANNEL)
 
 # Write link, west edge between the table and the lower banks
 # The pins sit on M4, like the east pins, so that the mirrored copies at the top keep every pin
