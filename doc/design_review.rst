@@ -263,3 +263,35 @@ slots of the built design.
        runs one group past 511 while another group of the slice stays far
        behind, with index_end checked against the model. ``read_pipeline``
        covers one channel ended while the other is live.
+   * - S6
+     - With clock gates inferred for every wide enable (120 in the encoder),
+       the tree builder balanced the free branches against the gated ones with
+       chains of delay buffers. Insertion reached 264 to 658 ps, the root
+       gate's enable was 204 ps late, and hold repair stopped at 10,892
+       buffers.
+     - serious
+     - Synthesis infers no clock gates, and enables are load muxes. Only the
+       gates that the plan draws remain. After the tree the scan chains are
+       stitched again by clock leaf.
+     - runs/encoder-cts-1.rst (the failing tree), and the encoder's and
+       slice's routed runs.
+   * - S7
+     - A clock gate is clocked near the top of the tree, 410 ps ahead of the
+       slice's flops, so a gate whose enable settles late in the cycle misses
+       by up to 425 ps (root gate), 285 ps (output entries) and 206 ps (bank
+       gates).
+     - serious
+     - The slice's root gate takes its busy terms from a register on the free
+       clock, the index, check and output entry stages load through enables,
+       and a bank gate opens on any request to its bank.
+     - runs/slice-cts-1.rst (the failing tree), the bench and the four-state
+       check on the new RTL, and the slice's routed run.
+   * - S8
+     - A 64x256 SRAM has a pin on every M4 track of one edge. With only the
+       2 um row halo in front of it, detailed routing stalled at 18,804
+       violations on M4, V4 and M5.
+     - serious
+     - An 8 um hard placement blockage stands in front of the pin edge of
+       every 64x256 SRAM.
+     - runs/encoder-route-1.rst (the failing route), and the partitions'
+       routed runs.
