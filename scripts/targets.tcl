@@ -43,11 +43,11 @@ proc number_setting {name default} {
 proc finish {} {
   global misses errors
   if {$errors} {
-    say "$errors checks could not run, $misses missed"
+    say "could not run: $errors, missed: $misses"
     exit 2
   }
   if {$misses} {
-    say "$misses missed"
+    say "missed: $misses"
     exit 1
   }
   say "all passed"
@@ -349,15 +349,16 @@ if {$stage ne "power"} {
 }
 
 # Standard-cell power of one level in each window
-# Called by scripts/targets.sh once per level, with the activity that the bench gave in each window.
 set level [setting TARGETS_POWER_LEVEL ""]
 set odb [setting TARGETS_POWER_ODB ""]
+set database [setting TARGETS_POWER_SOURCE $odb]
 set sdc [setting TARGETS_POWER_SDC ""]
 set spef [setting TARGETS_POWER_SPEF ""]
 set scope [setting TARGETS_POWER_SCOPE ""]
-set windows [setting TARGETS_POWER_WINDOWS ""]
-set coverage_min [number_setting TARGETS_POWER_COVERAGE 95]
-foreach name {level odb sdc spef scope windows} {
+set window [setting TARGETS_POWER_WINDOW ""]
+set activity [setting TARGETS_POWER_ACTIVITY ""]
+set coverage_min [number_setting TARGETS_POWER_COVERAGE 90]
+foreach name {level odb sdc spef scope window activity} {
   if {[set $name] eq ""} {
     error_out "power" "TARGETS_POWER_[string toupper $name] is not set"
   }
@@ -365,7 +366,7 @@ foreach name {level odb sdc spef scope windows} {
 if {$errors} {
   finish
 }
-foreach path [concat $odb $sdc [lmap {window file} $windows {set file}]] {
+foreach path [list $odb $sdc $activity] {
   if {![file exists $path]} {
     error_out "power $level" "no file $path"
   }
@@ -377,7 +378,7 @@ if {$errors} {
   finish
 }
 
-# Load the typical corner
+# Typical corner
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set libs [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{RVT,SLVT}_TT_nldm_*.lib*]]
 if {[llength $libs] != 10} {
@@ -394,6 +395,7 @@ foreach lib [setting TARGETS_POWER_MACRO_LIBS ""] {
   }
   read_liberty $lib
 }
+
 read_db $odb
 set block [ord::get_db_block]
 if {[$block getName] ne $level} {
@@ -401,49 +403,212 @@ if {[$block getName] ne $level} {
   finish
 }
 read_sdc $sdc
+
+# Sort the instances of the database
+set macro_masters {}
+set cells 0
+set unplaced 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    dict incr macro_masters [$master getName]
+  } elseif {[is_standard_cell $master]} {
+    incr cells
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+      incr unplaced
+    }
+  }
+}
+if {$cells == 0 || $unplaced} {
+  error_out "power $level" "$unplaced of $cells standard cells in $odb are not placed"
+  finish
+}
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    incr routed
+  }
+}
+set stage [expr {$routed ? "routed" : "placed"}]
+
 if {$spef eq "estimate"} {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   estimate_parasitics -placement
-  set parasitics "placement estimate"
+  set parasitics "parasitics estimated from placement"
 } else {
   read_spef $spef
-  set parasitics [file tail $spef]
+  set parasitics "parasitics read from [file tail [setting TARGETS_POWER_SPEF_SOURCE $spef]]"
+}
+set contents [list "$cells standard cells" "$routed routed nets"]
+foreach {name number} $macro_masters {
+  lappend contents "$number $name"
+}
+say "power $level: $stage database [file tail $database] ([join $contents {, }]), $parasitics"
+
+# Leaf instances as timing sees them
+set standard_pins {}
+set macro_pins {}
+set macros {}
+set no_model 0
+foreach inst [get_cells *] {
+  set reference [get_property $inst ref_name]
+  if {[dict exists $macro_masters $reference]} {
+    lappend macros $inst
+    lappend macro_pins {*}[get_pins -of_objects $inst]
+  } elseif {[get_lib_cells -quiet -of_objects $inst] eq ""} {
+    incr no_model
+  } else {
+    lappend standard_pins {*}[get_pins -of_objects $inst]
+  }
+}
+if {$no_model} {
+  error_out "power $level" "$no_model instances have no library cell at the typical corner"
+  finish
+}
+if {[llength $macros] != [tcl::mathop::+ {*}[dict values $macro_masters]]} {
+  error_out "power $level" "timing sees [llength $macros] macros, the database [dict values $macro_masters]"
+  finish
+}
+set other_pins [concat $macro_pins [get_ports *]]
+
+proc pins_by_origin {pins} {
+  set origins {}
+  foreach pin $pins {
+    dict incr origins [lindex [get_property $pin activity] 2]
+  }
+  return $origins
 }
 
-# Macros (SRAMs, and the partitions at the top) are left out, and so are the pads.
-proc standard_cell_mw {} {
-  set groups [sta::design_power [sta::cmd_scene]]
-  lassign [lrange $groups 0 3] internal switching leakage total
-  lassign [lrange $groups 16 19] macro_internal macro_switching macro_leakage macro_total
-  lassign [lrange $groups 20 23] pad_internal pad_switching pad_leakage pad_total
-  return [list [expr {1e3 * ($total - $macro_total - $pad_total)}] [expr {1e3 * $macro_total}]]
+proc count {origins name} {
+  return [expr {[dict exists $origins $name] ? [dict get $origins $name] : 0}]
 }
 
-foreach {window file} $windows {
-  say "power $level: reading the $window activity from $file, scope $scope"
-  read_saif -scope $scope $file
-  set annotation [with_output_to_variable report_activity_annotation]
-  set annotated ""
-  set total ""
-  foreach line [split $annotation "\n"] {
-    if {[regexp {^\s*Annotated\s+(\d+)\s+([0-9.]+)%} $line -> count share]} {
-      set annotated $share
+# Slews of the clock network
+# read_saif limits the density of each pin to about the inverse of its slew at the time of reading. A
+# placed database has no clock tree, so one gate drives a whole gated clock with a slew of tens of
+# nanoseconds, and the clock's activity would be cut to a few percent of the trace's. Every
+# clock-network pin of a database without a tree is given the slew of a tree's leaf before the
+# activity is read, and a density that was still cut is refused after it.
+set clock_pins {}
+set tree_cells 0
+foreach pin [concat $standard_pins $macro_pins] {
+  if {[sta::is_clock $pin]} {
+    lappend clock_pins $pin
+    if {[get_property $pin direction] eq "output"} {
+      set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+      if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        incr tree_cells
+      }
     }
   }
-  if {$annotated eq ""} {
-    error_out "power $level" "no annotation summary in:\n$annotation"
-    finish
-  }
-  lassign [standard_cell_mw] cells_mw macros_mw
-  if {![string is double -strict $cells_mw] || $cells_mw <= 0} {
-    error_out "power $level" "no standard-cell power in the $window window"
-    finish
-  }
-  if {$annotated < $coverage_min} {
-    error_out "power $level" "only $annotated% of the pins have activity in the $window window, below $coverage_min%"
-  }
-  say [format "power %s: %s window, standard cells %.4f mW (macros %.4f mW left out), %s%% of pins annotated, %s" \
-    $level $window $cells_mw $macros_mw $annotated $parasitics]
-  puts [format "figure %s %s %.6f" $level $window $cells_mw]
 }
+if {![llength $clock_pins]} {
+  error_out "power $level" "no pin is on a clock network"
+  finish
+}
+if {$tree_cells} {
+  set clock_note "clock tree of $tree_cells buffers and inverters"
+} else {
+  set leaf_slew [number_setting TARGETS_POWER_CLOCK_SLEW 40]
+  set_assigned_transition $leaf_slew $clock_pins
+  set clock_note "no clock tree, $leaf_slew ps assumed at the [llength $clock_pins] clock-network pins"
+}
+set slews {}
+foreach pin $standard_pins {
+  dict set slews $pin [get_property $pin slew_max]
+}
+set worst_pin [lindex [lsort -real -stride 2 -index 1 -decreasing $slews] 0]
+say [format "power %s: %s, worst standard-cell slew %.1f ps at %s" $level $clock_note \
+  [dict get $slews $worst_pin] [get_full_name $worst_pin]]
+
+# One window per session, so that no annotation is left over from another
+say "power $level: reading the $window activity from $activity, scope $scope"
+read_saif -scope $scope $activity
+
+# Refuse densities that were cut to the slew
+# The computed slews that are reported are about 1.49 times those that cut a density, and an
+# assigned slew is used as it is, so the check takes the lower bound.
+set cut 0
+set example ""
+dict for {pin slew} $slews {
+  lassign [get_property $pin activity] density duty origin
+  if {$origin eq "saif" && $density * $slew * 1e-12 > 0.97} {
+    incr cut
+    set example [get_full_name $pin]
+  }
+}
+if {$cut} {
+  error_out "power $level" "$cut standard-cell pins have a density cut to their slew, $example among them"
+  finish
+}
+
+# Annotation summary
+with_output_to_variable text {report_activity_annotation}
+set reported {}
+foreach line [split $text "\n"] {
+  if {[regexp {^(\w+)\s+(\d+)$} [string trim $line] -> origin pins]} {
+    dict set reported $origin $pins
+  } elseif {[string trim $line] ne ""} {
+    error_out "power $level" "cannot read the annotation line '$line'"
+    finish
+  }
+}
+if {![dict exists $reported saif] || ![dict exists $reported unannotated]} {
+  error_out "power $level" "no annotation summary in '$text'"
+  finish
+}
+
+# Coverage of the standard-cell pins
+# A pin on the free-running clock takes its activity from the clock definition, which is exact,
+# so it counts as covered. The flop inputs fed by an SRAM show an unknown origin, and they count
+# as not covered.
+set origins [pins_by_origin $standard_pins]
+set others [pins_by_origin $other_pins]
+if {[count $origins propagated] + [count $others propagated] != [dict get $reported unannotated]} {
+  error_out "power $level" "the pins give [expr {[count $origins propagated] + [count $others propagated]}]\
+without activity, the summary [dict get $reported unannotated]"
+  finish
+}
+set pins [tcl::mathop::+ {*}[dict values $origins]]
+set covered [expr {[count $origins saif] + [count $origins clock] + [count $origins constant]}]
+if {$pins == 0} {
+  error_out "power $level" "no standard-cell pins"
+  finish
+}
+set coverage [expr {100.0 * $covered / $pins}]
+say [format "power %s: %s window, %.2f%% of %d standard-cell pins covered, limit %s%% (by origin: %s)" \
+  $level $window $coverage $pins $coverage_min $origins]
+if {$coverage < $coverage_min} {
+  error_out "power $level" [format "only %.2f%% of the standard-cell pins have activity in the %s window" \
+    $coverage $window]
+  finish
+}
+
+# Power less the macros and pads
+# The macro group of the design must agree with the macros counted one by one.
+set groups [sta::design_power [sta::cmd_scene]]
+if {[llength $groups] != 24} {
+  error_out "power $level" "the design power has [llength $groups] fields, not 24"
+  finish
+}
+set total [lindex $groups 3]
+set macro_total [lindex $groups 19]
+set pad_total [lindex $groups 23]
+set counted 0.0
+foreach inst $macros {
+  set counted [expr {$counted + [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]}]
+}
+if {abs($counted - $macro_total) > 1e-6 * max($total, 1e-12)} {
+  error_out "power $level" "the macro group gives $macro_total W, the macros one by one $counted W"
+  finish
+}
+set cells_mw [expr {1e3 * ($total - $macro_total - $pad_total)}]
+if {![string is double -strict $cells_mw] || $cells_mw <= 0} {
+  error_out "power $level" "no standard-cell power in the $window window"
+  finish
+}
+say [format "power %s: %s window, standard cells %.4f mW, macros %.4f mW left out" \
+  $level $window $cells_mw [expr {1e3 * $macro_total}]]
+puts [format "figure %s %s %.6f" $level $window $cells_mw]
+puts "basis $level $stage [file tail $database], $parasitics, $clock_note"
 finish

@@ -44,6 +44,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Block the row between the two SRAMs
+# The halos leave it without legal sites, and a port buffer placed there could not be legalized
+# past the pin channels.
+set stack_box [[$block findInst [lindex $buffers 1]] getBBox]
+set top_box [[$block findInst [lindex $buffers 0]] getBBox]
+odb::dbBlockage_create $block [$stack_box xMin] [$stack_box yMax] [$stack_box xMax] [$top_box yMin]
+
 # Sample streams, west edge
 # The pins sit on M6 over the SRAMs (which block M1 to M4 only), stream 0 at the north.
 set pitch 0.192
