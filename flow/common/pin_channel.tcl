@@ -15,12 +15,14 @@ proc sram_pin_channel {inst width} {
   }
   set span [ord::microns_to_dbu $width]
   set halo [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_Y)]
+  # The strip starts past the row halo and the end caps at the rows' ends, which must stay legal.
+  set start [ord::microns_to_dbu [expr {$::env(MACRO_ROWS_HALO_X) + 0.54}]]
   if {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]} {
-    set x1 [expr {[$box xMin] - $span}]
-    set x2 [$box xMin]
+    set x2 [expr {[$box xMin] - $start}]
+    set x1 [expr {$x2 - $span}]
   } else {
-    set x1 [$box xMax]
-    set x2 [expr {[$box xMax] + $span}]
+    set x1 [expr {[$box xMax] + $start}]
+    set x2 [expr {$x1 + $span}]
   }
   odb::dbBlockage_create $block $x1 [expr {[$box yMin] - $halo}] $x2 [expr {[$box yMax] + $halo}]
   puts [format "Pin channel of %s: %.1f um from x = %.3f to %.3f um" [$inst getName] $width \
