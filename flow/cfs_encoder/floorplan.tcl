@@ -40,6 +40,7 @@ foreach name $buffers y [list $upper_y $lower_y] {
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
+    snap_pins_to_tracks $inst M4
     sram_pin_channel $inst $::env(SRAM_PIN_CHANNEL)
   }
 }

@@ -68,6 +68,7 @@ set table_top [expr {$table_y + [ord::dbu_to_microns [$table_master getHeight]]}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
+    snap_pins_to_tracks $inst M4
   }
 }
 sram_pin_channel [$block findInst [lindex $tables 0]] $::env(SRAM_PIN_CHANNEL)

@@ -28,3 +28,33 @@ proc sram_pin_channel {inst width} {
   puts [format "Pin channel of %s: %.1f um from x = %.3f to %.3f um" [$inst getName] $width \
     [ord::dbu_to_microns $x1] [ord::dbu_to_microns $x2]]
 }
+
+# Put an SRAM's pins on their tracks
+# The 64x256 SRAM has a pin on every M4 track, so pins off the track grid make every access jog
+# into its neighbour. The SRAM moves down by its pins' common distance past the last track.
+proc snap_pins_to_tracks {inst layer_name} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set tracks [[$block findTrackGrid $layer] getGridY]
+  set first [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $first}]
+  set offsets {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend offsets [expr {($centre - $first) % $pitch}]
+  }
+  set offsets [lsort -unique -integer $offsets]
+  if {[llength $offsets] != 1} {
+    utl::error FLW 925 "the $layer_name pins of [$inst getName] lie on no common track grid ($offsets)"
+  }
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x [expr {$y - [lindex $offsets 0]}]
+  $inst setPlacementStatus FIRM
+  puts [format "Tracks: %s moved down %.3f um onto the %s tracks" [$inst getName] \
+    [ord::dbu_to_microns [lindex $offsets 0]] $layer_name]
+}
