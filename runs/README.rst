@@ -91,6 +91,51 @@ that the stage did not produce the figure.
      - 
      - 
      - 11 of 11 runs pass, four slots, ``DECODERS`` 5
+   * - `partitions-place-3`_
+     - slice, encoder
+     - placement
+     - -29.0 / -0.2
+     - -3,845 / -0.2
+     - 
+     - 
+     - 
+     - 108,872 and 69,080 cells, no inferred gates
+   * - `encoder-cts-1`_
+     - encoder
+     - clock tree
+     - -204.3
+     - 
+     - -93.3
+     - 
+     - 
+     - stopped: 10,892 hold buffers
+   * - `slice-cts-1`_
+     - slice
+     - clock tree
+     - -425.5
+     - 
+     - -118.2
+     - 
+     - 
+     - stopped: late gate enables
+   * - `encoder-route-1`_
+     - encoder
+     - detailed route
+     - +0.4
+     - 
+     - +15.0
+     - 0
+     - 18,837
+     - stopped: SRAM pins off track
+   * - `top-early-1`_
+     - top
+     - global route
+     - 
+     - 
+     - 
+     - up to 193 a tile
+     - 
+     - stopped: 2,137 delay buffers
 
 .. _first-synthesis: first-synthesis.rst
 .. _encoder-place-1: encoder-place.rst
@@ -100,3 +145,8 @@ that the stage did not produce the figure.
 .. _bench-2: bench-2.rst
 .. _top-grt-1: top-grt-1.rst
 .. _slice-place-2: slice-place-2.rst
+.. _partitions-place-3: partitions-place-3.rst
+.. _encoder-cts-1: encoder-cts-1.rst
+.. _slice-cts-1: slice-cts-1.rst
+.. _encoder-route-1: encoder-route-1.rst
+.. _top-early-1: top-early-1.rst
