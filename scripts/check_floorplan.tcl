@@ -129,7 +129,10 @@ set legal 1
 foreach macro $macros {
   set box [$macro getBBox]
   set name [$macro getName]
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+  # Moving an SRAM onto the M4 tracks can take it up to one M4 pitch past the core's bottom
+  # edge, into the die's margin, so that much is allowed there.
+  set track_slack [expr {[[$tech findLayer M4] getPitch]}]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] - $track_slack || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     fail macros "$name lies outside the core"
     set legal 0
   }
@@ -137,10 +140,27 @@ foreach macro $macros {
     fail macros "$name is [$macro getPlacementStatus], not fixed"
     set legal 0
   }
+  # A macro stands on the site grid in x, and in y with its M4 pins on the M4 tracks
   set column [expr {([um [$box xMin]] - [um [$core xMin]]) / $site_width}]
-  set row [expr {([um [$box yMin]] - [um [$core yMin]]) / $row_height}]
-  if {abs($column - round($column)) > 1e-3 || abs($row - round($row)) > 1e-3} {
-    fail macros "$name is off the placement grid"
+  if {abs($column - round($column)) > 1e-3} {
+    fail macros "$name is off the site grid"
+    set legal 0
+  }
+  set m4_grid [$block findTrackGrid [$tech findLayer M4]]
+  set m4_first [lindex [$m4_grid getGridY] 0]
+  set m4_pitch [expr {[lindex [$m4_grid getGridY] 1] - $m4_first}]
+  set off_track 0
+  foreach iterm [$macro getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {(([$pin yMin] + [$pin yMax]) / 2 - $m4_first) % $m4_pitch != 0} {
+      incr off_track
+    }
+  }
+  if {$off_track} {
+    fail macros "$name has $off_track pins off the M4 tracks"
     set legal 0
   }
   if {[$macro getOrient] ni {R0 MY MX R180}} {

@@ -5,7 +5,7 @@
 # chains are stitched again: flops of one leaf net stay together, leaves follow each other
 # in location order, and the chains keep their ports, their clocks and their equal lengths.
 set block [ord::get_db_block]
-set band [expr {[[$block getDieArea] dy] / 20.0}]
+set ::band [expr {[[$block getDieArea] dy] / 20.0}]
 
 # Find the clock port behind a clock pin
 # Walks back through the tree's buffers and the clock gates.
