@@ -81,3 +81,9 @@ reason = "core values held for the ring side, taken when the synchronized read a
 scheme = "qualified"
 from = ["station.write_value", "station.write_code"]
 reason = "ring write word and target, held until the synchronized write request has been acknowledged"
+
+# Unread sample bits
+[[allow]]
+what = "unread_input"
+names = ["smp_data[14]", "smp_data[15]", "smp_data[30]", "smp_data[31]", "smp_data[46]", "smp_data[47]", "smp_data[62]", "smp_data[63]", "smp_data[78]", "smp_data[79]", "smp_data[94]", "smp_data[95]", "smp_data[110]", "smp_data[111]", "smp_data[126]", "smp_data[127]", "smp_data[142]", "smp_data[143]", "smp_data[158]", "smp_data[159]", "smp_data[174]", "smp_data[175]", "smp_data[190]", "smp_data[191]", "smp_data[206]", "smp_data[207]", "smp_data[222]", "smp_data[223]", "smp_data[238]", "smp_data[239]", "smp_data[254]", "smp_data[255]"]
+reason = "bits 15 and 14 of each 16-bit sample lane lie above the 14-bit sample and are not stored"
