@@ -136,6 +136,24 @@ that the stage did not produce the figure.
      - up to 193 a tile
      - 
      - stopped: 2,137 delay buffers
+   * - `encoder-route-2`_
+     - encoder
+     - GDS
+     - +1.1 (after tree)
+     - 
+     - +15.0
+     - 0
+     - 0
+     - 55.2%, 69,761 cells
+   * - `signoff-encoder-1`_
+     - encoder
+     - sign-off
+     - -2.6
+     - -2.7
+     - +8.6
+     - 0
+     - 0
+     - 19.0 mW, IR 0.30%
 
 .. _first-synthesis: first-synthesis.rst
 .. _encoder-place-1: encoder-place.rst
@@ -150,3 +168,5 @@ that the stage did not produce the figure.
 .. _slice-cts-1: slice-cts-1.rst
 .. _encoder-route-1: encoder-route-1.rst
 .. _top-early-1: top-early-1.rst
+.. _encoder-route-2: encoder-route-2.rst
+.. _signoff-encoder-1: signoff-encoder-1.rst
