@@ -154,6 +154,15 @@ that the stage did not produce the figure.
      - 0
      - 0
      - 19.0 mW, IR 0.30%
+   * - `slice-route-1`_
+     - slice
+     - detailed route (stopped)
+     - -44.4 (after tree)
+     - -1,106
+     - -46.0
+     - 0
+     - 3,289 at the third iteration
+     - 2,791 hold buffers
 
 .. _first-synthesis: first-synthesis.rst
 .. _encoder-place-1: encoder-place.rst
@@ -170,3 +179,4 @@ that the stage did not produce the figure.
 .. _top-early-1: top-early-1.rst
 .. _encoder-route-2: encoder-route-2.rst
 .. _signoff-encoder-1: signoff-encoder-1.rst
+.. _slice-route-1: slice-route-1.rst
