@@ -967,6 +967,41 @@ module cfs_tb;
                 set_block(slot, first + b % 4, b / 4, widths[b % 4]);
         endfunction
 
+        // Give one block an exact width carried by one sample alone
+        // The other seven samples stay at least one bit narrower, so the width is lost if the
+        // encoder misses that sample's top bit.
+        static function automatic void set_peak_block(int slot, int channel, int position, int width, int peak);
+            int base;
+            int value;
+            int index;
+            int place;
+            // Move a 15-bit peak off a zero of channel 0, because a 15-bit residual from zero is out of range
+            place = peak;
+            for (int tries = 0; tries < 8 && width == 15
+                 && event_sample[slot][channel & ~3][8 * position + place] == 0; tries++)
+                place = (place + 1) % 8;
+            for (int i = 0; i < 8; i++) begin
+                index = 8 * position + i;
+                base = (channel % 4 == 0) ? 0 : event_sample[slot][channel & ~3][index];
+                if (width == 0)
+                    value = base;
+                else if (i == place)
+                    value = base + exact_residual(base, width);
+                else if (width == 1)
+                    value = base;
+                else
+                    value = base + random_range(-(1 <<< (width - 2)), (1 <<< (width - 2)) - 1);
+                if (value > 8191)
+                    value = 8191;
+                if (value < -8192)
+                    value = -8192;
+                event_sample[slot][channel][index] = value;
+            end
+            if (block_width(slot, channel, position) != width)
+                fail($sformatf("test data: peak block of channel %0d at position %0d has width %0d, wanted %0d",
+                               channel, position, block_width(slot, channel, position), width));
+        endfunction
+
         static function automatic void copy_event(int from_slot, int to_slot);
             for (int i = 0; i < CHANNELS * SAMPLES; i++)
                 event_sample[to_slot][i / SAMPLES][i % SAMPLES] = event_sample[from_slot][i / SAMPLES][i % SAMPLES];
@@ -1505,6 +1540,13 @@ module cfs_tb;
             int line;
             int mismatches;
             int bits;
+            int slot;
+            int slice;
+            int group;
+            int position;
+            int channel;
+            int width;
+            int peak;
 
             reset_all();
 
@@ -1595,6 +1637,49 @@ module cfs_tb;
             wait_drained();
             wait_streams_idle();
             check_status("last blocks");
+
+            phase("every width with its peak at each sample");
+            // Group 0 of each slice carries the peak on sample 0, groups 1 to 3 on samples 1 to 7
+            make_noise_event(8, 20, 2);
+            for (int b = 0; b < SLICES * GROUPS_PER_SLICE * 16 * 4; b++) begin
+                slice = b / 256;
+                group = (b / 64) % 4;
+                position = (b / 4) % 16;
+                channel = 16 * slice + 4 * group + b % 4;
+                if (b % 4 == 0)
+                    width = (position + 4 * group + slice) % 14 + 1;
+                else
+                    width = (position + 5 * (b % 4) + 4 * group + slice) % 16;
+                peak = (group == 0) ? 0 : (position + b % 4 + group) % 7 + 1;
+                set_peak_block(8, channel, position, width, peak);
+            end
+            if (event_overflows(8))
+                fail("test data: width sweep overflows");
+            report_event(8, "width sweep");
+            queue_event(8);
+            line = queue_uniform_line(0, 1, 128, 1'b0);
+            line = queue_uniform_line(4, 3, 128, 1'b1);
+            wait_drained();
+            wait_streams_idle();
+            check_status("width sweep");
+
+            phase("overflow in each lane and each buffer");
+            // Two events in a row per lane, so that each lane drops one event in each buffer
+            for (int e = 0; e < 8; e++) begin
+                slot = 9 + e;
+                slice = e / 2;
+                make_noise_event(slot, 1000, 24);
+                set_group_widths(slot, slice, e % 4, 0, 63, 14, 15, 15, 15);
+                for (int stream = 0; stream < SLICES * GROUPS_PER_SLICE; stream++)
+                    if (stream / 4 != slice && stream_bits(slot, stream / 4, stream % 4) > STREAM_BITS)
+                        fail($sformatf("test data: slice %0d overflows besides slice %0d", stream / 4, slice));
+                report_event(slot, $sformatf("wide in slice %0d for buffer %0d", slice, next_fill_buffer));
+                queue_event(slot);
+                line = queue_uniform_line((3 * e) % 12, 2, 30, 1'b1);
+            end
+            wait_drained();
+            wait_streams_idle();
+            check_status("each lane");
         endtask
 
         // ------------------------------------------------------------------
