@@ -43,6 +43,8 @@ module cfs_top_request (
     reg  [3:0]   setup_seen;
     reg  [5:0]   credit;
     reg  [3:0]   room [0:3];
+    reg  [3:0]   freed;
+    reg  [3:0]   setup_arrived;
 
     reg          entry_valid;
     reg          entry_setup;
@@ -64,9 +66,11 @@ module cfs_top_request (
     wire [3:0]   room_available;
     wire [3:0]   room_hold;
     wire [3:0]   room_accept;
-    wire         hold_ready;
-    wire         accept_ready;
-    wire         accept_now;
+    // Kept as nets, so that synthesis leaves the request pins two gates from ready
+    (* keep *) wire hold_ready;
+    (* keep *) wire accept_ready;
+    (* keep *) wire accept_value;
+    (* keep *) wire accept_now;
 
     // Register the request pins
     cfs_clock_gate request_gate (
@@ -101,7 +105,7 @@ module cfs_top_request (
     // Decide the setup entry of the next line
     assign send_setup = state == BETWEEN && request_valid && read_readable && !release_pending && &room_available;
     assign send = request_taken | send_setup;
-    assign setup_complete = &(setup_seen | setup_done);
+    assign setup_complete = &(setup_seen | setup_arrived);
 
     // Step the line state
     always @(posedge clk) begin
@@ -122,7 +126,7 @@ module cfs_top_request (
                         line_first <= 1'b1;
                         setup_seen <= 4'd0;
                     end else begin
-                        setup_seen <= setup_seen | setup_done;
+                        setup_seen <= setup_seen | setup_arrived;
                     end
                 end
                 default: begin
@@ -155,12 +159,26 @@ module cfs_top_request (
         end
     end
 
+    // Register the slices' entry releases and setup reports
+    // The far slices' pins are up to 800 um from the request logic at the north-east corner,
+    // so a release or a setup report is counted one cycle after it arrives. That only delays
+    // the room that a release returns and the end of line setup by one cycle.
+    always @(posedge clk) begin
+        if (reset) begin
+            freed <= 4'd0;
+            setup_arrived <= 4'd0;
+        end else begin
+            freed <= rq_free;
+            setup_arrived <= setup_done;
+        end
+    end
+
     // Count free request queue entries of each slice
     genvar k;
     generate
         for (k = 0; k < 4; k = k + 1) begin : slice_room
             assign room_available[k] = room[k] != 4'd0;
-            assign room_next[k] = room[k] - {3'd0, send} + {3'd0, rq_free[k]};
+            assign room_next[k] = room[k] - {3'd0, send} + {3'd0, freed[k]};
             assign room_hold[k] = room_next[k] != 4'd0;
             assign room_accept[k] = room_next[k] > 4'd1;
 
@@ -182,12 +200,13 @@ module cfs_top_request (
     assign line_next = (state == LINE && !(request_taken && request_end)) || (state == SETUP && setup_complete);
     assign hold_ready = line_next && credit_next != 6'd0 && &room_hold;
     assign accept_ready = line_next && credit_next > 6'd1 && &room_accept;
+    assign accept_value = accept_ready && !req_data[133] && !req_data[134];
 
     always @(posedge clk) begin
         if (reset) begin
             ready <= 1'b0;
         end else if (accept_now) begin
-            ready <= accept_ready && !req_data[133] && !req_data[134];
+            ready <= accept_value;
         end else begin
             ready <= hold_ready;
         end
