@@ -51,7 +51,8 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.50
-export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/place_repair.tcl
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 

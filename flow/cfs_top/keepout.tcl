@@ -15,3 +15,7 @@ set keepout_east [expr {$array_east + $::env(CHANNEL_WIDTH)}]
 set height [ord::dbu_to_microns [[$block getDieArea] dy]]
 create_blockage -region [list 0 0 $keepout_east $height] -soft
 puts [format "Keep-out: soft placement blockage west of x = %.3f um" $keepout_east]
+
+# Hold the request pins' first registers next to the pins
+source $::env(TOP_DIR)/request_corner.tcl
+hold_request_registers

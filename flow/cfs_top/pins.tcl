@@ -56,11 +56,16 @@ puts [format "Pins: requests from %.3f to %.3f um, outputs from %.3f to %.3f um 
 # The row is centred on the channel between the slice columns, which leads the clocks and
 # resets straight north to the partitions' pins in the middle channel.
 set south_pins {scan_in scan_en ring_rst_n ring_in_valid ring_in_data ring_in_ready ring_clk \
-  clk rst_n ring_out_valid ring_out_data scan_out}
+  clk rst_n ring_out_valid ring_out_data}
 set south_pitch [expr {2 * $pitch}]
 set south_length [expr {[llength [pin_names $south_pins]] * $south_pitch}]
 set column_channel [expr {($west_x1 + $east_x0) / 2}]
 place_pin_row $south_pins south M5 [expr {$column_channel - $south_length / 2}] $south_pitch
+
+# Scan outputs, south edge below the east region
+# Each chain ends on the top's own flops in the east region, and the last one drives its port
+# at the functional clock too, so the ports sit where those segments end.
+place_pin_row {scan_out} south M5 [expr {$array_east + $::env(CHANNEL_WIDTH) + 2.0}] $south_pitch
 
 # Reserve the north edge above the request register
 # The ECO revision moves the 146 request pins here at two M5 pitches, so no pin may take this span.

@@ -79,6 +79,15 @@ foreach inst [$block getInsts] {
 set core_flops [lsort -real -index 0 $core_flops]
 set ring_flops [lsort -real -index 0 $ring_flops]
 
+# Find a port's place
+proc port_location {bterm} {
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  utl::error FLW 952 "[$bterm getName] has no pin shape"
+}
+
 # Insert one segment after the last partition of chain i
 # A segment never ends on a synchronizer's first stage, since the port would carry its
 # metastable value.
@@ -86,6 +95,33 @@ proc stitch_segment {index flops} {
   if {![llength $flops]} {
     return 0
   }
+
+  # End the segment at its flop nearest the scan_out port
+  # The last flop drives the port in every mode, so a segment that ended across the die
+  # missed the port budget at the functional clock.
+  set port [[ord::get_db_block] findBTerm "scan_out\[$index\]"]
+  lassign [port_location $port] port_x port_y
+  set nearest 0
+  set nearest_distance -1
+  for {set i 0} {$i < [llength $flops]} {incr i} {
+    set flop [lindex $flops $i]
+    if {[string match *first_stage* [$flop getName]]} {
+      continue
+    }
+    lassign [$flop getLocation] x y
+    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    if {$nearest_distance < 0 || $distance < $nearest_distance} {
+      set nearest $i
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest < [llength $flops] / 2} {
+    set flops [lreverse $flops]
+    set nearest [expr {[llength $flops] - 1 - $nearest}]
+  }
+  set end [lindex $flops $nearest]
+  set flops [lreplace $flops $nearest $nearest]
+  lappend flops $end
   set last [expr {[llength $flops] - 1}]
   if {[string match *first_stage* [[lindex $flops $last] getName]]} {
     for {set i [expr {$last - 1}]} {$i >= 0} {incr i -1} {
