@@ -73,6 +73,17 @@ set ::clock_tree_built 1
 read_sdc $::env(PARTITION_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
-repair_timing_helper
+
+# Repair setup, clock the port registers near the mean, then repair hold
+# Setup repair resizes the root clock gate, which moves the mean arrival of the whole gated
+# tree, so the port registers are balanced only after it.
+if {[env_var_equals PORT_CLOCK_BALANCE 1]} {
+  repair_timing_helper -setup
+  source $::env(FLOW_COMMON)/port_clock_balance.tcl
+  port_clock_balance::run
+  repair_timing_helper -hold
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose

@@ -1,0 +1,141 @@
+# Timing ECO on the routed database
+
+# The routed block (eco_in.odb, eco_in.sdc) is copied into this variant's results by the
+# Makefile, and the sign-off run's extracted parasitics are read for each corner, so the repair
+# sees the slack that sign-off reported. The output is this variant's 5_route.odb, which the
+# flow's finish and GDS steps take over.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_in.odb eco_in.sdc
+set_propagated_clock [all_clocks]
+if {[info commands ::clock_arrival::latencies] eq ""} {
+  source /opt/signoff/sdc.tcl
+}
+
+# Read the sign-off parasitics
+set parasitics $::env(ECO_PARASITICS)
+foreach {corner file} {slow SS.spef fast FF.spef} {
+  if {![file exists $parasitics/$file]} {
+    utl::error FLW 970 "no sign-off parasitics $parasitics/$file"
+  }
+  read_spef -corner $corner $parasitics/$file
+}
+
+proc eco_report {label} {
+  puts "ECO $label: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
+    TNS [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps,\
+    hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+}
+eco_report before
+
+# Note each instance's nets and place
+# A net whose pins change or move loses its wires below, so that the router takes it again.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      lappend nets [$net getName]
+    }
+  }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+}
+
+# Open the routing for changes
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# Delay the port registers clocked too early
+source $::env(FLOW_COMMON)/port_clock_balance.tcl
+set ports [dict create]
+foreach name [dict keys [port_clock_balance::port_registers $block]] {
+  dict set ports [port_clock_balance::odb_name $name] 1
+}
+set times [port_clock_balance::summary before $ports]
+port_clock_balance::delay_early $block [port_clock_balance::instances $block] $ports $times eco_clock_delay 0
+port_clock_balance::summary after $ports
+
+# Repair setup, then hold
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+eco_report repaired
+
+# Legalize the changed cells only
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set entry [dict get $before [$inst getName]]
+    if {[lindex $entry 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# Unroute the nets whose pins changed or moved
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      lappend nets [$net getName]
+    }
+  }
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location old_nets
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $old_nets eq $nets} {
+      dict unset before $name
+      continue
+    }
+    foreach net $old_nets {
+      dict set touched $net 1
+    }
+    dict unset before $name
+  }
+  foreach net $nets {
+    dict set touched $net 1
+  }
+}
+# Instances left in the list were removed
+dict for {name entry} $before {
+  foreach net [lindex $entry 2] {
+    dict set touched $net 1
+  }
+}
+set nets [concat $port_clock_balance::changed_nets]
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    lappend nets $net
+  }
+}
+foreach net $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $touched] nets to route again"
+global_route -end_incremental
+
+# Route the changes and fill
+set drt_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend drt_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$drt_args
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
