@@ -16,21 +16,33 @@ module cfs_top_issue (
     reg  [4:0] in_flight;
     reg        pending;
     reg        pop;
+    reg  [3:0] arrived;
 
     wire [3:0] point_ready;
     wire       issue;
+
+    // Register the slices' ready reports
+    // The far slices' rd_ready pins are 400 um from the issue logic, so a ready
+    // point is counted one cycle after it arrives, which adds one cycle of latency.
+    always @(posedge clk) begin
+        if (reset) begin
+            arrived <= 4'd0;
+        end else begin
+            arrived <= rd_ready;
+        end
+    end
 
     // Issue once every slice holds a ready point
     genvar k;
     generate
         for (k = 0; k < 4; k = k + 1) begin : slice_ready
-            assign point_ready[k] = ready_count[k] != 4'd0 || rd_ready[k];
+            assign point_ready[k] = ready_count[k] != 4'd0 || arrived[k];
 
             always @(posedge clk) begin
                 if (reset) begin
                     ready_count[k] <= 4'd0;
                 end else begin
-                    ready_count[k] <= ready_count[k] + {3'd0, rd_ready[k]} - {3'd0, issue};
+                    ready_count[k] <= ready_count[k] + {3'd0, arrived[k]} - {3'd0, issue};
                 end
             end
         end
