@@ -302,28 +302,31 @@ decoded. The edges below are counted from the end of the acceptance cycle.
        register (``rd_ready``)
      - slice
    * - 7
-     - Issue decision (``iss_pop``)
+     - Ready register, which takes ``rd_ready`` 400 um from the far slices
      - top
    * - 8
+     - Issue decision (``iss_pop``)
+     - top
+   * - 9
      - Issue pin register
      - slice
-   * - 9
+   * - 10
      - Output queue read into the gather pin register (``ga_data``)
      - slice
-   * - 10
+   * - 11
      - Gather stage
      - top
-   * - 11
+   * - 12
      - Output register (``out_valid``, ``out_data``)
      - top
 
 The slice may use up to three edges from its request pin register to its ready
-pin register (edges 4 to 6), never more. The built pipeline takes 11 cycles
+pin register (edges 4 to 6), never more. The built pipeline takes 12 cycles
 against the bound of 14. An extra request stage in the ECO revision would make
-it 12, so two cycles stay spare. The first point of a line has the same
+it 13, so one cycle stays spare. The first point of a line has the same
 latency, because its line is set up before it is accepted. Points that wait in
-a slice for decoded samples take longer. The workload run measured 11 cycles on
-unsteered lines and up to 12 on steered lines (see Throughput).
+a slice for decoded samples take longer. The workload run measured 12 cycles on
+unsteered lines (see Throughput).
 
 Throughput
 ~~~~~~~~~~
