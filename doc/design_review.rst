@@ -5,7 +5,7 @@ The plan of the frame store was worked through with concrete cases for area,
 pins, timing budgets, clocks, power and its own hazards, and each fault below
 was shown with a failing case before the plan was fixed. R1 to R17 were found
 in the first plan. S1 to S5 were found later in the slice, the request
-protocol and the top's port timing.
+protocol and the top's port timing, and S6 onwards in the layout runs.
 
 The last column names what checks each fix. Testbench runs are named by their
 ``+test=`` name (tests/cases/README.rst), protocol models by their file in
@@ -295,3 +295,36 @@ slots of the built design.
        every 64x256 SRAM.
      - runs/encoder-route-1.rst (the failing route), and the partitions'
        routed runs.
+   * - S9
+     - The top's request control sat between the slices, 300 to 800 um from
+       the request pins, and synthesis had merged the choice of ``req_ready``
+       with the credit and room logic. ``req_ready`` missed by 427 ps after
+       placement, the room counters by 156 ps from the far slices'
+       ``rq_free`` and the issue counters by 228 ps from ``rd_ready``.
+     - serious
+     - The ready candidates and the accept term are kept nets, two gates from
+       the pins. ``rq_free``, ``setup_done`` and ``rd_ready`` are registered
+       at the top before use (latency 12 cycles, line setup 32). The request
+       control's registers are held at the pins during global placement.
+     - runs/top-place-1.rst (placed WNS from -427 to -27 ps on early views),
+       the bench on the new RTL, and the top's routed run.
+   * - S10
+     - The slice's port registers, on the free clock, are clocked up to
+       75 ps after the mean of all registers. Sign-off allows 47 ps, and with
+       a zero minimum input budget the input pin registers miss hold by 46 ps
+       while their 70% setup budget leaves no room for hold buffers.
+     - serious
+     - Not fixed yet. Balancing the port registers before repair was undone
+       when repair resized the root gate (the step now runs after setup
+       repair, behind ``PORT_CLOCK_BALANCE``). A minimum input budget from
+       the driving register's clock-to-output (33 ps at FF) is the other half.
+     - runs/slice-cts-2.rst, runs/slice-route-2.rst (open in
+       ``signoff/pending``).
+   * - S11
+     - A bank SRAM's clock pin was hung on the nearest leaf of its bank gate,
+       68 um away, and that leaf's 48 registers saw 164 ps of clock slew
+       (limit 60 ps).
+     - moderate
+     - Not fixed yet: the SRAM needs a buffer of its own at its clock pin when
+       no leaf driver stands near it.
+     - runs/slice-route-2.rst (open in ``signoff/pending``).

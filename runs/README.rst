@@ -163,6 +163,42 @@ that the stage did not produce the figure.
      - 0
      - 3,289 at the third iteration
      - 2,791 hold buffers
+   * - `slice-cts-2`_
+     - slice
+     - clock tree (stopped)
+     - -42.4 (after tree)
+     - -1,670
+     - -49.0
+     - 
+     - 
+     - port registers balanced before repair, undone by it
+   * - `slice-route-2`_
+     - slice
+     - GDS, whole sign-off
+     - -29.9
+     - -2,401
+     - -45.5
+     - 0
+     - 0
+     - 99,221 cells, 58.7%, 46.2 mW, IR 0.21%
+   * - `encoder-eco-1`_
+     - encoder
+     - ECO, GDS, whole sign-off
+     - +4.4
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - port skew 26.8 ps, 19.0 mW, IR 0.30%
+   * - `top-place-1`_
+     - top
+     - placement (early views)
+     - -27.0
+     - -180
+     - 
+     - 
+     - 
+     - 887.8 x 443.9 um
 
 .. _first-synthesis: first-synthesis.rst
 .. _encoder-place-1: encoder-place.rst
@@ -180,3 +216,7 @@ that the stage did not produce the figure.
 .. _encoder-route-2: encoder-route-2.rst
 .. _signoff-encoder-1: signoff-encoder-1.rst
 .. _slice-route-1: slice-route-1.rst
+.. _slice-cts-2: slice-cts-2.rst
+.. _slice-route-2: slice-route-2.rst
+.. _encoder-eco-1: encoder-eco-1.rst
+.. _top-place-1: top-place-1.rst

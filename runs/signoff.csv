@@ -1,25 +1,49 @@
 name,figure,value
-cfs_encoder,bench_cycles,8809
+cfs_encoder,bench_cycles,8817
 cfs_encoder,bench_idle_end_ns,2542
 cfs_encoder,bench_idle_start_ns,342
 cfs_encoder,bench_latency_cycles,11
-cfs_encoder,bench_line_setup_cycles,31
-cfs_encoder,bench_line_setup_group0_cycles,31
-cfs_encoder,bench_load_end_ns,8307
+cfs_encoder,bench_line_setup_cycles,32
+cfs_encoder,bench_line_setup_group0_cycles,32
+cfs_encoder,bench_load_end_ns,8314
 cfs_encoder,bench_load_start_ns,2542
 cfs_encoder,bench_max_group_spread,10
-cfs_encoder,bench_steered40_points_per_1024,1024
+cfs_encoder,bench_steered40_points_per_1024,1022
 cfs_encoder,bench_unsteered_points_per_1024,1024
-cfs_encoder,cell_area_um2,9623.69
+cfs_encoder,cell_area_um2,9623.86
 cfs_encoder,core_area_um2,20678.4
 cfs_encoder,die_area_um2,21342.2
 cfs_encoder,excepted_endpoints,300
 cfs_encoder,exceptions,10
-cfs_encoder,hold_slack_ns,0.008617
+cfs_encoder,hold_slack_ns,0.002093
 cfs_encoder,max_delays_ns,10.943
 cfs_encoder,period_ns,0.943
-cfs_encoder,power_mw,18.9863
-cfs_encoder,setup_slack_ns,-0.002577
+cfs_encoder,power_mw,18.9883
+cfs_encoder,setup_slack_ns,0.00436
 cfs_encoder,synth_cells,69078
 cfs_encoder,timed_endpoints,47526
-cfs_encoder,wire_length_um,387213
+cfs_encoder,wire_length_um,387223
+cfs_slice,bench_cycles,8817
+cfs_slice,bench_idle_end_ns,2542
+cfs_slice,bench_idle_start_ns,342
+cfs_slice,bench_latency_cycles,11
+cfs_slice,bench_line_setup_cycles,32
+cfs_slice,bench_line_setup_group0_cycles,32
+cfs_slice,bench_load_end_ns,8314
+cfs_slice,bench_load_start_ns,2542
+cfs_slice,bench_max_group_spread,10
+cfs_slice,bench_steered40_points_per_1024,1022
+cfs_slice,bench_unsteered_points_per_1024,1024
+cfs_slice,cell_area_um2,16604.9
+cfs_slice,core_area_um2,40787.8
+cfs_slice,die_area_um2,41665
+cfs_slice,excepted_endpoints,296
+cfs_slice,exceptions,10
+cfs_slice,hold_slack_ns,-0.04554
+cfs_slice,max_delays_ns,10.943
+cfs_slice,period_ns,0.943
+cfs_slice,power_mw,46.2381
+cfs_slice,setup_slack_ns,-0.029861
+cfs_slice,synth_cells,108863
+cfs_slice,timed_endpoints,68326
+cfs_slice,wire_length_um,766551
