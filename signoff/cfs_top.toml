@@ -52,8 +52,8 @@ reason = "the flow swaps every flop of the top for a scan flop before placement 
 # The points are written by 'make -f flow/Makefile.top bumps-top' and must be renewed whenever
 # the die changes.
 [power]
-sources.VDD = [["M9", 38.300, 31.820], ["M9", 146.300, 31.820], ["M9", 135.500, 31.820], ["M9", 243.500, 31.820], ["M9", 232.700, 31.820], ["M9", 340.700, 31.820], ["M9", 437.900, 31.820], ["M9", 545.900, 31.820], ["M9", 535.100, 31.820], ["M9", 643.100, 31.820], ["M9", 632.300, 31.820], ["M9", 740.300, 31.820], ["M9", 92.300, 81.820], ["M9", 81.500, 81.820], ["M9", 189.500, 81.820], ["M9", 286.700, 81.820], ["M9", 394.700, 81.820], ["M9", 383.900, 81.820], ["M9", 491.900, 81.820], ["M9", 481.100, 81.820], ["M9", 589.100, 81.820], ["M9", 686.300, 81.820], ["M9", 794.300, 81.820], ["M9", 783.500, 81.820], ["M9", 38.300, 131.820], ["M9", 146.300, 131.820], ["M9", 135.500, 131.820], ["M9", 243.500, 131.820], ["M9", 232.700, 131.820], ["M9", 340.700, 131.820], ["M9", 437.900, 131.820], ["M9", 545.900, 131.820], ["M9", 535.100, 131.820], ["M9", 643.100, 131.820], ["M9", 632.300, 131.820], ["M9", 740.300, 131.820], ["M9", 92.300, 181.820], ["M9", 81.500, 181.820], ["M9", 189.500, 181.820], ["M9", 286.700, 181.820], ["M9", 394.700, 181.820], ["M9", 383.900, 181.820], ["M9", 491.900, 181.820], ["M9", 481.100, 181.820], ["M9", 589.100, 181.820], ["M9", 686.300, 181.820], ["M9", 794.300, 181.820], ["M9", 783.500, 181.820], ["M9", 38.300, 231.820], ["M9", 146.300, 231.820], ["M9", 135.500, 231.820], ["M9", 243.500, 231.820], ["M9", 232.700, 231.820], ["M9", 340.700, 231.820], ["M9", 437.900, 231.820], ["M9", 545.900, 231.820], ["M9", 535.100, 231.820], ["M9", 643.100, 231.820], ["M9", 632.300, 231.820], ["M9", 740.300, 231.820], ["M9", 92.300, 281.820], ["M9", 81.500, 281.820], ["M9", 189.500, 281.820], ["M9", 286.700, 281.820], ["M9", 394.700, 281.820], ["M9", 383.900, 281.820], ["M9", 491.900, 281.820], ["M9", 481.100, 281.820], ["M9", 589.100, 281.820], ["M9", 686.300, 281.820], ["M9", 794.300, 281.820], ["M9", 783.500, 281.820], ["M9", 38.300, 331.820], ["M9", 146.300, 331.820], ["M9", 135.500, 331.820], ["M9", 243.500, 331.820], ["M9", 232.700, 331.820], ["M9", 340.700, 331.820], ["M9", 437.900, 331.820], ["M9", 545.900, 331.820], ["M9", 535.100, 331.820], ["M9", 643.100, 331.820], ["M9", 632.300, 331.820], ["M9", 740.300, 331.820], ["M9", 92.300, 381.820], ["M9", 81.500, 381.820], ["M9", 189.500, 381.820], ["M9", 286.700, 381.820], ["M9", 394.700, 381.820], ["M9", 383.900, 381.820], ["M9", 491.900, 381.820], ["M9", 481.100, 381.820], ["M9", 589.100, 381.820], ["M9", 686.300, 381.820], ["M9", 794.300, 381.820], ["M9", 783.500, 381.820]]
-sources.VSS = [["M9", 89.100, 31.820], ["M9", 186.300, 31.820], ["M9", 294.300, 31.820], ["M9", 283.500, 31.820], ["M9", 391.500, 31.820], ["M9", 380.700, 31.820], ["M9", 488.700, 31.820], ["M9", 585.900, 31.820], ["M9", 693.900, 31.820], ["M9", 683.100, 31.820], ["M9", 791.100, 31.820], ["M9", 45.900, 81.820], ["M9", 35.100, 81.820], ["M9", 143.100, 81.820], ["M9", 132.300, 81.820], ["M9", 240.300, 81.820], ["M9", 337.500, 81.820], ["M9", 445.500, 81.820], ["M9", 434.700, 81.820], ["M9", 542.700, 81.820], ["M9", 531.900, 81.820], ["M9", 639.900, 81.820], ["M9", 737.100, 81.820], ["M9", 89.100, 131.820], ["M9", 186.300, 131.820], ["M9", 294.300, 131.820], ["M9", 283.500, 131.820], ["M9", 391.500, 131.820], ["M9", 380.700, 131.820], ["M9", 488.700, 131.820], ["M9", 585.900, 131.820], ["M9", 693.900, 131.820], ["M9", 683.100, 131.820], ["M9", 791.100, 131.820], ["M9", 45.900, 181.820], ["M9", 35.100, 181.820], ["M9", 143.100, 181.820], ["M9", 132.300, 181.820], ["M9", 240.300, 181.820], ["M9", 337.500, 181.820], ["M9", 445.500, 181.820], ["M9", 434.700, 181.820], ["M9", 542.700, 181.820], ["M9", 531.900, 181.820], ["M9", 639.900, 181.820], ["M9", 737.100, 181.820], ["M9", 89.100, 231.820], ["M9", 186.300, 231.820], ["M9", 294.300, 231.820], ["M9", 283.500, 231.820], ["M9", 391.500, 231.820], ["M9", 380.700, 231.820], ["M9", 488.700, 231.820], ["M9", 585.900, 231.820], ["M9", 693.900, 231.820], ["M9", 683.100, 231.820], ["M9", 791.100, 231.820], ["M9", 45.900, 281.820], ["M9", 35.100, 281.820], ["M9", 143.100, 281.820], ["M9", 132.300, 281.820], ["M9", 240.300, 281.820], ["M9", 337.500, 281.820], ["M9", 445.500, 281.820], ["M9", 434.700, 281.820], ["M9", 542.700, 281.820], ["M9", 531.900, 281.820], ["M9", 639.900, 281.820], ["M9", 737.100, 281.820], ["M9", 89.100, 331.820], ["M9", 186.300, 331.820], ["M9", 294.300, 331.820], ["M9", 283.500, 331.820], ["M9", 391.500, 331.820], ["M9", 380.700, 331.820], ["M9", 488.700, 331.820], ["M9", 585.900, 331.820], ["M9", 693.900, 331.820], ["M9", 683.100, 331.820], ["M9", 791.100, 331.820], ["M9", 45.900, 381.820], ["M9", 35.100, 381.820], ["M9", 143.100, 381.820], ["M9", 132.300, 381.820], ["M9", 240.300, 381.820], ["M9", 337.500, 381.820], ["M9", 445.500, 381.820], ["M9", 434.700, 381.820], ["M9", 542.700, 381.820], ["M9", 531.900, 381.820], ["M9", 639.900, 381.820], ["M9", 737.100, 381.820]]
+sources.VDD = [["M9", 50.180, 46.940], ["M9", 39.380, 46.940], ["M9", 147.380, 46.940], ["M9", 136.580, 46.940], ["M9", 244.580, 46.940], ["M9", 341.780, 46.940], ["M9", 449.780, 46.940], ["M9", 438.980, 46.940], ["M9", 546.980, 46.940], ["M9", 536.180, 46.940], ["M9", 644.180, 46.940], ["M9", 741.380, 46.940], ["M9", 849.380, 46.940], ["M9", 838.580, 46.940], ["M9", 93.380, 96.940], ["M9", 201.380, 96.940], ["M9", 190.580, 96.940], ["M9", 298.580, 96.940], ["M9", 287.780, 96.940], ["M9", 395.780, 96.940], ["M9", 492.980, 96.940], ["M9", 600.980, 96.940], ["M9", 590.180, 96.940], ["M9", 698.180, 96.940], ["M9", 687.380, 96.940], ["M9", 795.380, 96.940], ["M9", 50.180, 146.940], ["M9", 39.380, 146.940], ["M9", 147.380, 146.940], ["M9", 136.580, 146.940], ["M9", 244.580, 146.940], ["M9", 341.780, 146.940], ["M9", 449.780, 146.940], ["M9", 438.980, 146.940], ["M9", 546.980, 146.940], ["M9", 536.180, 146.940], ["M9", 644.180, 146.940], ["M9", 741.380, 146.940], ["M9", 849.380, 146.940], ["M9", 838.580, 146.940], ["M9", 93.380, 196.940], ["M9", 201.380, 196.940], ["M9", 190.580, 196.940], ["M9", 298.580, 196.940], ["M9", 287.780, 196.940], ["M9", 395.780, 196.940], ["M9", 492.980, 196.940], ["M9", 600.980, 196.940], ["M9", 590.180, 196.940], ["M9", 698.180, 196.940], ["M9", 687.380, 196.940], ["M9", 795.380, 196.940], ["M9", 50.180, 246.940], ["M9", 39.380, 246.940], ["M9", 147.380, 246.940], ["M9", 136.580, 246.940], ["M9", 244.580, 246.940], ["M9", 341.780, 246.940], ["M9", 449.780, 246.940], ["M9", 438.980, 246.940], ["M9", 546.980, 246.940], ["M9", 536.180, 246.940], ["M9", 644.180, 246.940], ["M9", 741.380, 246.940], ["M9", 849.380, 246.940], ["M9", 838.580, 246.940], ["M9", 93.380, 296.940], ["M9", 201.380, 296.940], ["M9", 190.580, 296.940], ["M9", 298.580, 296.940], ["M9", 287.780, 296.940], ["M9", 395.780, 296.940], ["M9", 492.980, 296.940], ["M9", 600.980, 296.940], ["M9", 590.180, 296.940], ["M9", 698.180, 296.940], ["M9", 687.380, 296.940], ["M9", 795.380, 296.940], ["M9", 50.180, 346.940], ["M9", 39.380, 346.940], ["M9", 147.380, 346.940], ["M9", 136.580, 346.940], ["M9", 244.580, 346.940], ["M9", 341.780, 346.940], ["M9", 449.780, 346.940], ["M9", 438.980, 346.940], ["M9", 546.980, 346.940], ["M9", 536.180, 346.940], ["M9", 644.180, 346.940], ["M9", 741.380, 346.940], ["M9", 849.380, 346.940], ["M9", 838.580, 346.940], ["M9", 93.380, 396.940], ["M9", 201.380, 396.940], ["M9", 190.580, 396.940], ["M9", 298.580, 396.940], ["M9", 287.780, 396.940], ["M9", 395.780, 396.940], ["M9", 492.980, 396.940], ["M9", 600.980, 396.940], ["M9", 590.180, 396.940], ["M9", 698.180, 396.940], ["M9", 687.380, 396.940], ["M9", 795.380, 396.940]]
+sources.VSS = [["M9", 100.980, 46.940], ["M9", 90.180, 46.940], ["M9", 198.180, 46.940], ["M9", 187.380, 46.940], ["M9", 295.380, 46.940], ["M9", 392.580, 46.940], ["M9", 500.580, 46.940], ["M9", 489.780, 46.940], ["M9", 597.780, 46.940], ["M9", 586.980, 46.940], ["M9", 694.980, 46.940], ["M9", 792.180, 46.940], ["M9", 46.980, 96.940], ["M9", 36.180, 96.940], ["M9", 144.180, 96.940], ["M9", 241.380, 96.940], ["M9", 349.380, 96.940], ["M9", 338.580, 96.940], ["M9", 446.580, 96.940], ["M9", 543.780, 96.940], ["M9", 651.780, 96.940], ["M9", 640.980, 96.940], ["M9", 748.980, 96.940], ["M9", 738.180, 96.940], ["M9", 846.180, 96.940], ["M9", 100.980, 146.940], ["M9", 90.180, 146.940], ["M9", 198.180, 146.940], ["M9", 187.380, 146.940], ["M9", 295.380, 146.940], ["M9", 392.580, 146.940], ["M9", 500.580, 146.940], ["M9", 489.780, 146.940], ["M9", 597.780, 146.940], ["M9", 586.980, 146.940], ["M9", 694.980, 146.940], ["M9", 792.180, 146.940], ["M9", 46.980, 196.940], ["M9", 36.180, 196.940], ["M9", 144.180, 196.940], ["M9", 241.380, 196.940], ["M9", 349.380, 196.940], ["M9", 338.580, 196.940], ["M9", 446.580, 196.940], ["M9", 543.780, 196.940], ["M9", 651.780, 196.940], ["M9", 640.980, 196.940], ["M9", 748.980, 196.940], ["M9", 738.180, 196.940], ["M9", 846.180, 196.940], ["M9", 100.980, 246.940], ["M9", 90.180, 246.940], ["M9", 198.180, 246.940], ["M9", 187.380, 246.940], ["M9", 295.380, 246.940], ["M9", 392.580, 246.940], ["M9", 500.580, 246.940], ["M9", 489.780, 246.940], ["M9", 597.780, 246.940], ["M9", 586.980, 246.940], ["M9", 694.980, 246.940], ["M9", 792.180, 246.940], ["M9", 46.980, 296.940], ["M9", 36.180, 296.940], ["M9", 144.180, 296.940], ["M9", 241.380, 296.940], ["M9", 349.380, 296.940], ["M9", 338.580, 296.940], ["M9", 446.580, 296.940], ["M9", 543.780, 296.940], ["M9", 651.780, 296.940], ["M9", 640.980, 296.940], ["M9", 748.980, 296.940], ["M9", 738.180, 296.940], ["M9", 846.180, 296.940], ["M9", 100.980, 346.940], ["M9", 90.180, 346.940], ["M9", 198.180, 346.940], ["M9", 187.380, 346.940], ["M9", 295.380, 346.940], ["M9", 392.580, 346.940], ["M9", 500.580, 346.940], ["M9", 489.780, 346.940], ["M9", 597.780, 346.940], ["M9", 586.980, 346.940], ["M9", 694.980, 346.940], ["M9", 792.180, 346.940], ["M9", 46.980, 396.940], ["M9", 36.180, 396.940], ["M9", 144.180, 396.940], ["M9", 241.380, 396.940], ["M9", 349.380, 396.940], ["M9", 338.580, 396.940], ["M9", 446.580, 396.940], ["M9", 543.780, 396.940], ["M9", 651.780, 396.940], ["M9", 640.980, 396.940], ["M9", 748.980, 396.940], ["M9", 738.180, 396.940], ["M9", 846.180, 396.940]]
 
 # Reset pins
 # Each raw reset pin enters only its two-flop synchronizer, whose output is the synchronous reset

@@ -68,3 +68,5 @@ export HOLD_SLACK_MARGIN = 10
 # Routing and GDS
 export SKIP_REPORT_METRICS = 1
 export GDS_ALLOW_EMPTY = fakeram.*
+# The partitions' own GDS fill their abstracts in the merged layout.
+export ADDITIONAL_GDS = build/flow/cfs_slice/results/6_final.gds build/flow/cfs_encoder/results/6_final.gds
