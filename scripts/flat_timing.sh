@@ -30,7 +30,8 @@ parasitics=${FLAT_PARASITICS:-spef}
 case ${FLAT_SOURCE:-signoff} in
     signoff)
         netlist_pattern=build/signoff/LEVEL/layout/final.v
-        spef_pattern=build/signoff/LEVEL/parasitics/CORNER.spef ;;
+        spef_pattern=build/signoff/LEVEL/parasitics/CORNER.spef
+        spef_names="slow:SS fast:FF" ;;
     flow)
         netlist_pattern=build/flow/LEVEL/results/6_final.v
         spef_pattern=build/flow/LEVEL/results/6_final.spef ;;
@@ -43,6 +44,16 @@ encoder_netlist=${FLAT_ENCODER_NETLIST:-${netlist_pattern//LEVEL/cfs_encoder}}
 top_spef=${FLAT_TOP_SPEF:-${spef_pattern//LEVEL/cfs_top}}
 slice_spef=${FLAT_SLICE_SPEF:-${spef_pattern//LEVEL/cfs_slice}}
 encoder_spef=${FLAT_ENCODER_SPEF:-${spef_pattern//LEVEL/cfs_encoder}}
+
+# Sign-off names its extractions after the corner's short name
+spef_names=${spef_names:-"slow:slow fast:fast"}
+spef_tag() {
+    local pair
+    for pair in $spef_names; do
+        [[ ${pair%%:*} == "$1" ]] && { echo "${pair#*:}"; return; }
+    done
+    echo "$1"
+}
 
 # Check tools and inputs before the first session
 # An old summary is removed first, so that a run stopped here never leaves a stale result.
@@ -64,7 +75,7 @@ for corner in $corners; do
     [[ $corner == slow || $corner == fast ]] || fail "unknown corner $corner, expected slow or fast"
     [[ $parasitics == spef ]] || continue
     for file in "$top_spef" "$slice_spef" "$encoder_spef"; do
-        [[ -f ${file//CORNER/$corner} ]] || fail "missing SPEF ${file//CORNER/$corner} for corner $corner"
+        [[ -f ${file//CORNER/$(spef_tag $corner)} ]] || fail "missing SPEF ${file//CORNER/$(spef_tag $corner)} for corner $corner"
     done
 done
 mkdir -p "$out" || fail "cannot make $out"
@@ -126,8 +137,8 @@ for mode in $modes; do
         started=$(date +%s)
         FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_SDC=$sdc_dir/$mode.sdc FLAT_SESSION_DIR=$session \
         FLAT_PARASITICS=$parasitics FLAT_TOP_NETLIST=$top_netlist FLAT_SLICE_NETLIST=$slice_netlist \
-        FLAT_ENCODER_NETLIST=$encoder_netlist FLAT_TOP_SPEF=${top_spef//CORNER/$corner} \
-        FLAT_SLICE_SPEF=${slice_spef//CORNER/$corner} FLAT_ENCODER_SPEF=${encoder_spef//CORNER/$corner} \
+        FLAT_ENCODER_NETLIST=$encoder_netlist FLAT_TOP_SPEF=${top_spef//CORNER/$(spef_tag $corner)} \
+        FLAT_SLICE_SPEF=${slice_spef//CORNER/$(spef_tag $corner)} FLAT_ENCODER_SPEF=${encoder_spef//CORNER/$(spef_tag $corner)} \
             timeout "$session_timeout" "$sta_binary" -no_splash -threads "$threads" -exit scripts/flat_timing.tcl 2>&1 \
             | tee "$session/session.log" | grep --line-buffered -E '^flat_timing:|^Error'
         code=${PIPESTATUS[0]}

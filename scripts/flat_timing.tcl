@@ -225,9 +225,13 @@ if {$parasitics eq "spef"} {
         }
         if {[regexp {^\s+(\S+)$} $line -> name] && $section eq "unannotated"} {
             set pin [get_pins -quiet $name]
-            if {$pin eq ""} { set pin [get_ports -quiet $name] }
-            if {$pin eq ""} { fail "unparsed line in $out/parasitics.rpt: $line" }
-            set net [get_nets -quiet -of_objects $pin]
+            if {$pin ne ""} {
+                set net [get_nets -quiet -of_objects $pin]
+            } elseif {[get_ports -quiet $name] ne ""} {
+                set net [get_nets -quiet $name]
+            } else {
+                fail "unparsed line in $out/parasitics.rpt: $line"
+            }
             if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > 1} { lappend missing $name }
             continue
         }

@@ -23,8 +23,8 @@ def main():
         props.visible = props.source_layer in shown
         view.set_layer_properties(layers, props)
         layers.next()
-    view.zoom_fit()
-    box = view.box()
+    box = view.cellview(0).layout().top_cell().dbbox()
+    view.zoom_box(box)
     height = max(1, round(width * box.height() / box.width()))
     view.save_image(png, width, height)
     print(f"Layout picture: {png} ({width} x {height})", flush=True)
