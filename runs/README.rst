@@ -199,6 +199,15 @@ that the stage did not produce the figure.
      - 
      - 
      - 887.8 x 443.9 um
+   * - `top-route-1`_
+     - top
+     - GDS, whole sign-off
+     - -295 (sign-off)
+     - 
+     - -54.4
+     - 0
+     - 0
+     - 887.8 x 443.9 um, 15,087 own cells
 
 .. _first-synthesis: first-synthesis.rst
 .. _encoder-place-1: encoder-place.rst
@@ -220,3 +229,4 @@ that the stage did not produce the figure.
 .. _slice-route-2: slice-route-2.rst
 .. _encoder-eco-1: encoder-eco-1.rst
 .. _top-place-1: top-place-1.rst
+.. _top-route-1: top-route-1.rst
