@@ -31,6 +31,12 @@ model = ["rtl/models/fakeram_256x64.v"]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.v"]
 
+# Reserved request bits
+[[allow]]
+what = "unread_input"
+names = ["req_data[135]", "req_data[136]", "req_data[137]", "req_data[138]", "req_data[139]", "req_data[140]", "req_data[141]", "req_data[142]", "req_data[143]"]
+reason = "req_data[143:135] are reserved, written as zero and ignored (doc/interface.rst, request word)"
+
 # Modes
 [[mode]]
 name = "func"

@@ -54,7 +54,6 @@ module cfs_top_request (
     reg  [127:0] entry_steps;
 
     wire         request_clock;
-    wire         entry_clock;
     wire         request_end;
     wire         send_setup;
     wire         send;
@@ -63,6 +62,7 @@ module cfs_top_request (
     wire         credit_overflow;
     wire [5:0]   credit_next;
     wire [3:0]   room_next [0:3];
+    wire [3:0]   room_taken [0:3];
     wire [3:0]   room_available;
     wire [3:0]   room_hold;
     wire [3:0]   room_accept;
@@ -179,8 +179,11 @@ module cfs_top_request (
         for (k = 0; k < 4; k = k + 1) begin : slice_room
             assign room_available[k] = room[k] != 4'd0;
             assign room_next[k] = room[k] - {3'd0, send} + {3'd0, freed[k]};
-            assign room_hold[k] = room_next[k] != 4'd0;
-            assign room_accept[k] = room_next[k] > 4'd1;
+            // ready looks at the room left after an accepted point only: a setup
+            // entry is sent only between lines, where ready is low whatever the room.
+            assign room_taken[k] = room[k] - {3'd0, request_taken} + {3'd0, freed[k]};
+            assign room_hold[k] = room_taken[k] != 4'd0;
+            assign room_accept[k] = room_taken[k] > 4'd1;
 
             always @(posedge clk) begin
                 if (reset) begin
@@ -213,19 +216,17 @@ module cfs_top_request (
     end
 
     // Broadcast entries to the slices
-    cfs_clock_gate entry_gate (
-        .clk         (clk),
-        .enable      (send | reset | clock_force),
-        .test_enable (scan_en),
-        .gated_clk   (entry_clock)
-    );
-
-    always @(posedge entry_clock) begin
-        entry_setup <= send_setup;
-        entry_line_start <= line_first;
-        entry_event <= read_buffer;
-        entry_group <= send_setup ? request[132:129] : line_group;
-        entry_steps <= request[127:0];
+    // The entry registers load on send rather than behind a clock gate. A gate sits near
+    // the root of the top's tree, some 400 ps ahead of the registers that decide send,
+    // which left its enable 295 ps short at the slow corner (runs/top-route-1.rst).
+    always @(posedge clk) begin
+        if (send | reset) begin
+            entry_setup <= send_setup;
+            entry_line_start <= line_first;
+            entry_event <= read_buffer;
+            entry_group <= send_setup ? request[132:129] : line_group;
+            entry_steps <= request[127:0];
+        end
     end
 
     always @(posedge clk) begin
