@@ -74,8 +74,13 @@ module cfs_fill_decoder #(
     reg  [188:0] block_bits;
     reg  [3:0]   block_first;
     reg  [3:0]   block_second;
-    reg  [11:0]  block_tag_first;
-    reg  [11:0]  block_tag_second;
+    reg  [5:0]   block_position_first;
+    reg  [1:0]   block_channel_first;
+    reg  [5:0]   block_position_second;
+    reg          block_channel_second;
+    reg  [1:0]   block_group;
+    wire [11:0]  block_tag_first;
+    wire [11:0]  block_tag_second;
     reg          block_valid;
     reg          block_two;
 
@@ -86,10 +91,19 @@ module cfs_fill_decoder #(
             block_bits <= aligned_first[191:3];
             block_first <= view_first;
             block_second <= view_second;
-            block_tag_first <= view_tag_first;
-            block_tag_second <= view_tag_second;
+            block_position_first <= view_tag_first[11:6];
+            block_channel_first <= view_tag_first[3:2];
+            block_position_second <= view_tag_second[11:6];
+            block_channel_second <= view_tag_second[3];
+            block_group <= view_tag_first[1:0];
         end
     end
+
+    // Rebuild the tags of both blocks
+    // The slot repeats the low position bits, and the second block comes from the same group
+    // with the other channel parity.
+    assign block_tag_first = {block_position_first, block_position_first[1:0], block_channel_first, block_group};
+    assign block_tag_second = {block_position_second, block_position_second[1:0], block_channel_second, ~block_channel_first[0], block_group};
 
     // Unpack the first block
     wire [111:0] samples_first;
@@ -129,6 +143,11 @@ module cfs_fill_decoder #(
 
     assign busy = view_valid | block_valid | (|even_group) | (|odd_group);
 
+    // Number the group of the even result for its tag
+    wire [1:0]   even_group_number;
+
+    assign even_group_number = {even_group[3] | even_group[2], even_group[3] | even_group[1]};
+
     generate
         if (SIZE == 2) begin : two_blocks
             // Shift the second block past the first, largest step first
@@ -159,12 +178,17 @@ module cfs_fill_decoder #(
             wire [11:0]  odd_next;
             wire [111:0] even_next_samples;
             reg  [111:0] even_samples;
-            reg  [11:0]  even_tag;
+            reg  [5:0]   even_position;
+            reg          even_channel;
             reg  [3:0]   even_slot;
             reg  [111:0] odd_samples;
-            reg  [11:0]  odd_tag;
+            reg  [5:0]   odd_position;
+            reg          odd_channel;
             reg  [3:0]   odd_slot;
             reg          odd_pass;
+            wire [1:0]   odd_group_number;
+            wire [11:0]  even_tag;
+            wire [11:0]  odd_tag;
 
             assign even_next = ((EVEN_PAIRS == 1) | first_even) ? block_tag_first : block_tag_second;
             assign even_next_samples = ((EVEN_PAIRS == 1) | first_even) ? samples_first : samples_second;
@@ -173,16 +197,23 @@ module cfs_fill_decoder #(
             always @(posedge clk) begin
                 if (even_load) begin
                     even_samples <= even_next_samples;
-                    even_tag <= even_next;
+                    even_position <= even_next[11:6];
+                    even_channel <= even_next[3];
                     even_slot <= 4'd1 << even_next[5:4];
                 end
                 if (odd_load) begin
                     odd_samples <= first_even ? samples_second : samples_first;
-                    odd_tag <= odd_next;
+                    odd_position <= odd_next[11:6];
+                    odd_channel <= odd_next[3];
                     odd_slot <= 4'd1 << odd_next[5:4];
                     odd_pass <= block_two & (block_tag_first[3:2] == 2'd0);
                 end
             end
+
+            // Rebuild the result tags, whose channel parity follows from the result
+            assign odd_group_number = {odd_group[3] | odd_group[2], odd_group[3] | odd_group[1]};
+            assign even_tag = {even_position, even_position[1:0], even_channel, 1'b0, even_group_number};
+            assign odd_tag = {odd_position, odd_position[1:0], odd_channel, 1'b1, odd_group_number};
 
             assign result_group = {odd_group, even_group};
             assign result_slot = {odd_slot, even_slot};
@@ -191,13 +222,15 @@ module cfs_fill_decoder #(
             assign result = {odd_samples, even_samples};
         end else begin : one_block
             reg  [111:0] samples;
-            reg  [11:0]  tag;
+            reg  [5:0]   position;
+            reg  [1:0]   channel;
             reg  [3:0]   slot;
 
             always @(posedge clk) begin
                 if (block_valid) begin
                     samples <= samples_first;
-                    tag <= block_tag_first;
+                    position <= block_tag_first[11:6];
+                    channel <= block_tag_first[3:2];
                     slot <= 4'd1 << block_tag_first[5:4];
                 end
             end
@@ -205,7 +238,7 @@ module cfs_fill_decoder #(
             assign result_group = even_group;
             assign result_slot = slot;
             assign result_pass = 1'b0;
-            assign result_tag = tag;
+            assign result_tag = {position, position[1:0], channel, even_group_number};
             assign result = samples;
         end
     endgenerate

@@ -8,7 +8,7 @@ module cfs_fill_group #(
     input  wire         reset,
     input  wire         setup,
     input  wire [3:0]   setup_group,
-    input  wire         setup_dropped,
+    input  wire         started,
     input  wire [6:0]   limit,
     input  wire [6:0]   limit_less,
     output wire         row_request,
@@ -35,15 +35,14 @@ module cfs_fill_group #(
     output reg  [5:0]   view_offset,
     output reg  [3:0]   view_width_first,
     output reg  [3:0]   view_width_second,
-    output reg  [11:0]  view_tag_first,
-    output reg  [11:0]  view_tag_second,
+    output wire [11:0]  view_tag_first,
+    output wire [11:0]  view_tag_second,
     output wire         busy
 );
 
     localparam [0:0] HALF = GROUP >= 2;
 
     // Line state
-    reg         started;
     reg         need_init;
     reg         init_go;
     reg         ready;
@@ -182,28 +181,31 @@ module cfs_fill_group #(
     // Fewer pairs take two blocks from any channel, since a single decoder often leaves the cursor odd.
     assign want_two = want_one & ~((EVEN_PAIRS == 1) & block[0]) & fits_second & room_second & row_ok_three;
 
-    // Describe the next two blocks for the decoders, slot = position mod 4
-    wire [8:0]  block_one;
-    wire [11:0] tag_first;
-    wire [11:0] tag_second;
-
-    assign block_one = block + 9'd1;
-    assign tag_first = {block[7:2], block[3:2], block[1:0], GROUP[1:0]};
-    assign tag_second = {block_one[7:2], block_one[3:2], block_one[1:0], GROUP[1:0]};
-
     // Hold the view of the cursor for a decoder granted now
     // The decoder reads it in the next cycle through its registered group select, which keeps
     // the allocation off the view bits and the wide rotation off the alignment shift.
+    wire [8:0]  block_one;
+    reg  [7:0]  view_block_first;
+    reg  [7:1]  view_block_second;
+
+    assign block_one = block + 9'd1;
+
     always @(posedge clk) begin
         if (want_one) begin
             view <= turn_one;
             view_offset <= offset;
             view_width_first <= width_first;
             view_width_second <= width_second;
-            view_tag_first <= tag_first;
-            view_tag_second <= tag_second;
+            view_block_first <= block[7:0];
+            view_block_second <= block_one[7:1];
         end
     end
+
+    // Describe the two blocks for the decoders, slot = position mod 4
+    // Only the block numbers are registered. The slot repeats the low position bits, the group is
+    // fixed, and the second block has the other channel parity.
+    assign view_tag_first = {view_block_first[7:2], view_block_first[3:2], view_block_first[1:0], GROUP[1:0]};
+    assign view_tag_second = {view_block_second[7:2], view_block_second[3:2], view_block_second[1], ~view_block_first[0], GROUP[1:0]};
 
     // Advance by one block
     wire [7:0]  one_end_first;
@@ -307,7 +309,6 @@ module cfs_fill_group #(
     // Line and row state
     always @(posedge clk) begin
         if (reset) begin
-            started <= 1'b0;
             need_init <= 1'b0;
             init_go <= 1'b0;
             ready <= 1'b0;
@@ -316,7 +317,6 @@ module cfs_fill_group #(
             row_settled <= 2'b00;
             row_wait <= 1'b0;
         end else if (setup) begin
-            started <= ~setup_dropped;
             need_init <= 1'b1;
             init_go <= 1'b0;
             ready <= 1'b0;

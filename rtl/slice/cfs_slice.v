@@ -210,7 +210,6 @@ module cfs_slice #(
     wire [223:0] ga_data_next;
     wire         spread_error;
     wire         index_end;
-    wire         point_copied;
 
     cfs_slice_read read (
         .clk              (core_clk),
@@ -238,7 +237,6 @@ module cfs_slice #(
         .line_dropped     (line_dropped),
         .spread_error     (spread_error),
         .index_end        (index_end),
-        .point_copied     (point_copied),
         .busy             (read_busy)
     );
 
@@ -266,21 +264,22 @@ module cfs_slice #(
     end
 
     // Register the status events before the flags and the counter
-    reg spread_error_event;
-    reg index_end_event;
-    reg copied_event;
+    // A copied point is the ready pulse, so the rd_ready pin register gives its event.
+    reg  spread_error_event;
+    reg  index_end_event;
+    wire copied_event;
 
     always @(posedge clk) begin
         if (core_reset_pin) begin
             spread_error_event <= 1'b0;
             index_end_event <= 1'b0;
-            copied_event <= 1'b0;
         end else begin
             spread_error_event <= spread_error;
             index_end_event <= index_end;
-            copied_event <= point_copied;
         end
     end
+
+    assign copied_event = rd_ready;
 
     // STATUS flags, set wins over clear
     reg spread_error_flag;

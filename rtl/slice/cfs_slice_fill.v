@@ -60,9 +60,11 @@ module cfs_slice_fill #(
     );
 
     // Line setup
+    // The group engines share line_started, since every engine starts on the same setup.
     reg          line_event;
     reg  [3:0]   line_group;
     reg          line_drop;
+    reg          line_started;
     reg          setup_pending;
     reg          setup_finish;
     wire         setup_dropped;
@@ -75,12 +77,14 @@ module cfs_slice_fill #(
             line_event <= 1'b0;
             line_group <= 4'd0;
             line_drop <= 1'b0;
+            line_started <= 1'b0;
             setup_pending <= 1'b0;
             setup_finish <= 1'b0;
         end else if (setup_valid) begin
             line_event <= setup_event;
             line_group <= setup_group;
             line_drop <= setup_dropped;
+            line_started <= ~setup_dropped;
             setup_pending <= ~setup_dropped;
             setup_finish <= setup_dropped;
         end else begin
@@ -256,7 +260,7 @@ module cfs_slice_fill #(
                 .reset             (reset),
                 .setup             (setup_valid),
                 .setup_group       (setup_group),
-                .setup_dropped     (setup_dropped),
+                .started           (line_started),
                 .limit             (limit[7*j+6:7*j]),
                 .limit_less        (limit_less[7*j+6:7*j]),
                 .row_request       (row_request[j]),

@@ -30,7 +30,6 @@ module cfs_slice_read (
 
     output wire          spread_error,
     output wire          index_end,
-    output wire          point_copied,
     output wire          busy
 );
 
@@ -327,7 +326,6 @@ module cfs_slice_read (
 
     // Pulses
     assign rd_ready = copy;
-    assign point_copied = copy;
     assign rq_free = copy | setup_complete;
     assign setup_done_out = setup_complete;
     assign spread_error = copy & check_spread;
