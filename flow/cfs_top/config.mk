@@ -54,6 +54,10 @@ export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/place_repair.tcl
 export SETUP_SLACK_MARGIN = 0
+# Repair design to 20% inside the slew and capacitance limits. Routed wires on the top's long nets
+# came out heavier than the placement estimate, and 67 pins were over the slew limit at sign-off.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export TNS_END_PERCENT = 100
 
 # Clock tree
