@@ -1,8 +1,9 @@
 # Supply bump feed points
 
 # The chip feeds the top from a checkerboard of VDD and VSS bumps at BUMP_PITCH. Each bump is a
-# 16 um pad over the M9 straps, so every strap of its net under the pad is a feed point at the
-# bump's centre. The points are written as the power.sources of the sign-off configuration.
+# 16 um pad over the M9 straps, so every strap of its net under the pad is fed along the pad's
+# height, at five points 3.2 um apart. The points are written as the power.sources of the sign-off
+# configuration.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 2_floorplan.odb 2_floorplan.sdc
 set block [ord::get_db_block]
@@ -41,7 +42,9 @@ for {set row 0} {$row < $rows} {incr row} {
       lassign $strap x0 x1
       set centre [expr {($x0 + $x1) / 2}]
       if {abs($centre - $x) <= $pad / 2} {
-        dict lappend points $net_name [format {["M9", %.3f, %.3f]} $centre $y]
+        foreach step {-2 -1 0 1 2} {
+          dict lappend points $net_name [format {["M9", %.3f, %.3f]} $centre [expr {$y + 3.2 * $step}]]
+        }
       }
     }
   }
