@@ -21,6 +21,11 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
 set_load 5 [all_outputs]
 
+# Slew limit at every pin
+# The partitions' views give their pins no limit, so nets into the slices were left unbuffered
+# over 800 um with 2.2 ns of slew at the pin. The kit's own cell limit of 320 ps now holds there too.
+set_max_transition 320 [current_design]
+
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
