@@ -328,3 +328,49 @@ slots of the built design.
      - Not fixed yet: the SRAM needs a buffer of its own at its clock pin when
        no leaf driver stands near it.
      - runs/slice-route-2.rst (open in ``signoff/pending``).
+   * - S12
+     - The top's request entry gate sat near the root of its tree, about
+       400 ps ahead of the registers that decide ``send``, and its enable
+       missed setup by 295 ps. ``req_ready`` also depended on the event
+       buffer state through the setup entry and the room counters, 244 ps
+       short after placement.
+     - serious
+     - The entry registers load on ``send`` without a gate. ``req_ready``
+       counts only the room left after an accepted point, since a setup entry
+       is sent only between lines, where ready is low whatever the room.
+     - runs/top-signoff-1.rst (the failing run), runs/top-place-2.rst
+       (placed WNS -6.3 ps), the bench on the new RTL.
+   * - S13
+     - The tree builder clocked the top's gated branches 100 to 190 ps ahead
+       of its free tree, so the top's port registers were 180 ps apart and
+       the request pins missed hold by 54 ps. The reset synchronizers sat at
+       their pins, 200 um from other registers, with 432 ps of clock slew.
+     - serious
+     - Buffers ahead of each early gate bring its registers to the free
+       tree's port registers after the tree is built. The synchronizers are
+       held beside the east region during global placement.
+     - runs/top-signoff-1.rst (the failing run), runs/top-route-2.rst.
+   * - S14
+     - The top's rail-to-M7 via stacks put V6 cuts 34 nm apart (the deck
+       wants 45 nm), and the top's static drop was 3.9% VDD and 4.9% VSS
+       against its 2.25% share.
+     - serious
+     - 78 nm cut pitches on the rail-to-M7 and M7-to-M8 connections, M8
+       straps every 10.8 um so that each bump pad covers a crossing of its
+       net, and each strap under a pad fed along the pad.
+     - runs/top-signoff-1.rst (the markers and the drop), runs/top-route-2.rst.
+   * - S15
+     - The partitions' views give their pins no slew limit, so the top left
+       800 um nets into the far slice unbuffered, with 2.2 ns of slew and
+       264 ps of setup lost.
+     - serious
+     - The top's constraints hold every pin to the kit's 320 ps limit.
+     - runs/top-route-2.rst.
+   * - S16
+     - The sign-off command's DRC of the top, whose GDS holds the partitions,
+       grew past 35 GiB and was killed by the kernel on the 47 GiB build
+       machine, twice.
+     - moderate
+     - None in the design. The command cannot check this top within the
+       machine's memory, so the item stays open.
+     - runs/top-signoff-1.rst (open in ``signoff/pending``).

@@ -160,6 +160,17 @@ SRAMs a tree of their own, clocked well ahead of the flops that they talk to.
 After the tree, the scan chains are stitched again with the flops of each
 clock leaf together, so that few scan links cross between leaves.
 
+The tree builder balances a gate's branch against the free tree only coarsely.
+In the first routed top, the registers behind the request and gather gates
+were clocked 100 to 190 ps ahead of the free tree, which put the port
+registers 180 ps apart. At the top, each gate whose registers are early
+therefore gets a short chain of buffers ahead of its clock pin after the tree
+is built, until its registers meet the mean arrival of the port registers on
+the free tree (``flow/common/gate_balance.tcl``). The top's request entries to
+the slices load on a mux rather than behind a gate, because a gate at the root
+of the top's tree is clocked about 400 ps ahead of the registers that decide
+its enable.
+
 Every clock gate is opened by any of these:
 
 * its own enable,

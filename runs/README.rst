@@ -208,6 +208,24 @@ that the stage did not produce the figure.
      - 0
      - 0
      - 887.8 x 443.9 um, 15,087 own cells
+   * - `top-signoff-1`_
+     - top
+     - whole sign-off (killed in DRC)
+     - -295.2 (sign-off)
+     - -1,551
+     - -54.4
+     - 
+     - not reached
+     - 887.8 x 443.9 um
+   * - `top-place-2`_
+     - top
+     - placement
+     - -6.3
+     - -14.5
+     - 
+     - 
+     - 
+     - 887.8 x 443.9 um
 
 .. _first-synthesis: first-synthesis.rst
 .. _encoder-place-1: encoder-place.rst
@@ -230,3 +248,5 @@ that the stage did not produce the figure.
 .. _encoder-eco-1: encoder-eco-1.rst
 .. _top-place-1: top-place-1.rst
 .. _top-route-1: top-route-1.rst
+.. _top-signoff-1: top-signoff-1.rst
+.. _top-place-2: top-place-2.rst
