@@ -226,6 +226,15 @@ that the stage did not produce the figure.
      - 
      - 
      - 887.8 x 443.9 um
+   * - `top-route-2`_
+     - top
+     - GDS, sign-off without DRC and LVS
+     - -27.6 (sign-off)
+     - -41.4
+     - -113.5
+     - 0
+     - 1 router marker
+     - 887.8 x 443.9 um
 
 .. _first-synthesis: first-synthesis.rst
 .. _encoder-place-1: encoder-place.rst
@@ -250,3 +259,4 @@ that the stage did not produce the figure.
 .. _top-route-1: top-route-1.rst
 .. _top-signoff-1: top-signoff-1.rst
 .. _top-place-2: top-place-2.rst
+.. _top-route-2: top-route-2.rst
