@@ -99,5 +99,13 @@ which came with the new cut pitch, but the cause of the drop in the channel was
 not found before the session ended. The grid check passes (every supply net in
 one piece).
 
-Not run: the DRC and LVS steps, and with them the records of ``levels`` and
-``record``. The one router marker is listed in ``signoff/pending``.
+The routing check found the router's one M3 marker and 6 shorts of the VDD and
+VSS rails to the partitions' M2 obstructions, at the edges of the same channel
+(for example at 229.79, 228.69 um on slice 0's south edge). The rails of the
+channel's outer rows therefore reach into the partitions' keep-outs, which
+points at the rows and rails of that channel as the cause of its drop as well.
+
+The run's verdict was SIGNOFF FAIL, from three rows of ``signoff/pending`` that
+no longer failed (size, rtl, structure) and are removed now. Not run: the DRC
+and LVS steps, and with them ``record``. ``levels`` fails because the slice's
+RTL changed after its routed run.
