@@ -43,7 +43,11 @@ export PRE_FLOORPLAN_TCL = $(TOP_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(TOP_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
-export POST_MACRO_PLACE_TCL = $(TOP_DIR)/keepout.tcl
+# The keep-out and the held registers come after the rows are cut at the partitions' halos. Rows
+# that hold a placed cell are not cut (ODB-0386): with the reset synchronizers held at
+# mid-height before the cut, eight rows ran through the encoder and the slices, and their rails
+# shorted to the partitions' M2 obstructions.
+export POST_TAPCELL_TCL = $(TOP_DIR)/keepout.tcl
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export BUMP_PITCH = 50
 export MIN_ROUTING_LAYER = M2

@@ -1,4 +1,6 @@
 # Top placement keep-out
+#
+# Sourced after the rows are cut (POST_TAPCELL_TCL).
 
 # Keep the top's logic out of the array
 # Only repeaters and port buffers belong in the channels, so global placement is held east of the

@@ -1,13 +1,18 @@
 # Timing repair after the tree
 
-# Line the clock gates' branches up with the free tree
+# Registers off the trunks, the clock gates' branches lined up with the free tree, and the
+# partitions fed through the channels and lined up with the same mean
 source /opt/signoff/sdc.tcl
 source $::env(FLOW_COMMON)/port_clock_balance.tcl
 source $::env(FLOW_COMMON)/gate_balance.tcl
+source $::env(TOP_DIR)/trunk_registers.tcl
+source $::env(TOP_DIR)/partition_clock_feed.tcl
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
+trunk_registers::run
 estimate_parasitics -placement
 gate_balance::run
+partition_clock_feed::run
 
 # Read the constraints again with the tree built
 # Port delays count from the mean clock arrival at the registers, which exists only now.
