@@ -6,7 +6,7 @@ for memory, runs/top-drc-1.rst), so this script stands in for it until it can. I
 check than the command's:
 
 - It reads the merged GDS once, cuts square windows (10 um, with a 1 um margin so that no cut
-  edge reads as a fault) and runs the flow's KLayout deck on each in a process of its own.
+  edge reads as a fault) and runs the flow's KLayout deck flat on each, in a process of its own.
 - Windows are drawn at random (seeded) from those that are not wholly inside a partition, since
   the partitions have their own sign-off runs. --inside adds windows inside the partitions.
 - A marker counts where its box touches the window itself, not only its margin.
@@ -17,7 +17,7 @@ check than the command's:
   encoder's): rules that the kit's cells and the platform's grid break there.
 
 Usage:
-  drc_windows.py --gds G --top NAME --out DIR [--windows N] [--seed S] [-j CORES]
+  drc_windows.py --gds G --top NAME --out DIR [--windows N] [--seed S] [-j CORES] [--at X,Y]
                  [--partitions a,b] [--inside N] [--baseline FILE | --write-baseline FILE]
 """
 
@@ -67,6 +67,11 @@ def run_deck(deck, gds, report, log, minutes):
     found = []
     for item in root.iterfind("items/item"):
         rule = (item.findtext("category") or "").strip().strip("'\"").strip()
+        # The deck runs some names into their text, and writes some twice
+        rule = rule.split(" :")[0].strip()
+        half = len(rule) // 2
+        if half and rule == rule[:half] * 2:
+            rule = rule[:half]
         text = " ".join(value.text or "" for value in item.iterfind("values/value"))
         points = [(float(x), float(y)) for x, y in re.findall(r"(-?\d[\d.e+-]*),(-?\d[\d.e+-]*)", text)]
         if not points:
@@ -83,6 +88,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--windows", type=int, default=120)
     parser.add_argument("--inside", type=int, default=0)
+    parser.add_argument("--at", action="append", default=[], help="X,Y in um: also check the window there")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--partitions", default="cfs_slice,cfs_encoder")
     parser.add_argument("-j", type=int, default=8)
@@ -109,8 +115,10 @@ def main():
     text = ElementTree.parse(DECK).getroot().findtext("text")
     if text is None:
         fail(f"{DECK} holds no deck text")
+    # Flat, on one thread: in deep mode the deck reports markers inside cells in the cells' own
+    # coordinates, which no window can place; and the windows run side by side.
     text = re.sub(r"^threads\(.*\)$", "threads(1)", text, flags=re.M)
-    text = re.sub(r"^verbose\(.*\)$", "", text, flags=re.M)
+    text = re.sub(r"^(deep|verbose\(.*\)|tiles\(.*\)|tile_borders\(.*\))$", "", text, flags=re.M)
     deck = out / "deck.drc"
     deck.write_text(text + '\nputs "DECK FINISHED"\n')
 
@@ -142,6 +150,16 @@ def main():
     draw = random.Random(args.seed)
     chosen = draw.sample(outside, min(args.windows, len(outside)))
     chosen += draw.sample(inside, min(args.inside, len(inside)))
+    for place in args.at:
+        try:
+            x, y = (float(value) for value in place.split(","))
+        except ValueError:
+            fail(f"--at {place} is no X,Y pair")
+        i, j = int((x - outline.left) // WINDOW_UM), int((y - outline.bottom) // WINDOW_UM)
+        chosen.append(db.DBox(outline.left + i * WINDOW_UM, outline.bottom + j * WINDOW_UM,
+                              outline.left + (i + 1) * WINDOW_UM, outline.bottom + (j + 1) * WINDOW_UM))
+    if not chosen:
+        fail("no window to check")
     say(f"{len(chosen)} windows of {WINDOW_UM:.0f} um drawn (seed {args.seed}) from {len(outside)} outside "
         f"and {len(inside)} inside the partitions")
 
