@@ -57,6 +57,14 @@ set times [port_clock_balance::summary before $ports]
 port_clock_balance::delay_early $block [port_clock_balance::instances $block] $ports $times eco_clock_delay 0
 port_clock_balance::summary after $ports
 
+# Repair slew and capacitance first where ECO_REPAIR_DESIGN = 1: at the top, nets from the east
+# region to a far slice's pins route round the slice in between, and a single buffer then drove
+# over 500 um of wire (973 ps of slew at u_slice2/rq_steps[30], run top-route-3).
+if {[env_var_equals ECO_REPAIR_DESIGN 1]} {
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
+  eco_report "after repair_design"
+}
+
 # Repair setup, then hold
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
