@@ -52,5 +52,16 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/place_repair.tcl
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
+# Repair design to 20% inside the slew and capacitance limits. The routed slice's long repeater
+# chains came out heavier than the placement estimate: 45 pins up to 362 ps against 320 ps.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
+# Clock tree steps of flow/common/post_cts.tcl: the gated branches lined up with the free tree's
+# port registers, the port registers balanced between setup and hold repair, and each SRAM clock
+# pin on a buffer of its own.
+export GATE_BALANCE = 1
+export PORT_CLOCK_BALANCE = 1
+export SRAM_CLOCK_BUFFER = 1
 
 include $(FLOW_COMMON)/partition_backend.mk

@@ -60,12 +60,55 @@ foreach entry $::sram_clock_pins {
       }
     }
   }
-  [$inst findITerm clk] connect $best
-  puts "SRAM $inst_name clk on [$best getName] ([llength $leaves] leaf nets under $net_name)"
+  # With SRAM_CLOCK_BUFFER = 1 the pin gets a buffer of its own beside the leaf's buffer, fed from
+  # the net above it, so that the leaf's registers do not carry the SRAM's pin and its wire. In the
+  # routed slice a bank's read registers saw 164 ps of clock slew from a leaf that also ran 68 um to
+  # the bank SRAM's clock pin; the own buffer clocks the SRAM one buffer level down, as the leaf does.
+  set leaf_driver ""
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_driver [$iterm getInst]
+    }
+  }
+  if {[env_var_equals SRAM_CLOCK_BUFFER 1] && $leaf_driver ne "" && \
+      [string match {BUFx*} [[$leaf_driver getMaster] getName]]} {
+    set above [[$leaf_driver findITerm A] getNet]
+    set name [string map {. _ [ _ ] _ \\ {}} "sram_clock_[$inst getName]"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [[$leaf_driver getMaster] getName]] $name]
+    lassign [$leaf_driver getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set own [odb::dbNet_create $block ${name}_net]
+    $own setSigType CLOCK
+    [$buffer findITerm A] connect $above
+    [$buffer findITerm Y] connect $own
+    [$inst findITerm clk] connect $own
+    puts "SRAM $inst_name clk on its own buffer beside [$leaf_driver getName], fed from [$above getName]"
+  } else {
+    [$inst findITerm clk] connect $best
+    puts "SRAM $inst_name clk on [$best getName] ([llength $leaves] leaf nets under $net_name)"
+  }
+}
+if {[env_var_equals SRAM_CLOCK_BUFFER 1]} {
+  global_connect
 }
 
 # Stitch the chains again by clock leaf
 source $::env(FLOW_COMMON)/scan_restitch.tcl
+
+# Line the clock gates' branches up with the free tree
+# With GATE_BALANCE = 1 (see gate_balance.tcl). In the routed slice the 14,979 registers behind
+# the root gate were clocked 50 ps ahead of the free tree's 351 port registers, and the port
+# budgets count from the mean of all registers, which cost the input pins 46 ps of hold.
+if {[env_var_equals GATE_BALANCE 1]} {
+  source /opt/signoff/sdc.tcl
+  source $::env(FLOW_COMMON)/port_clock_balance.tcl
+  source $::env(FLOW_COMMON)/gate_balance.tcl
+  source $::env(LAYER_PARASITICS_FILE)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  gate_balance::run
+}
 
 # Read the constraints again with the tree built
 # Port delays count from the mean clock arrival at the registers, which exists only now.
