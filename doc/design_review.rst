@@ -314,20 +314,26 @@ slots of the built design.
        a zero minimum input budget the input pin registers miss hold by 46 ps
        while their 70% setup budget leaves no room for hold buffers.
      - serious
-     - Not fixed yet. Balancing the port registers before repair was undone
-       when repair resized the root gate (the step now runs after setup
-       repair, behind ``PORT_CLOCK_BALANCE``). A minimum input budget from
-       the driving register's clock-to-output (33 ps at FF) is the other half.
-     - runs/slice-cts-2.rst, runs/slice-route-2.rst (open in
-       ``signoff/pending``).
+     - The slice's tree now puts buffers ahead of its early clock gates
+       (``gate_balance.tcl``, ``GATE_BALANCE = 1``): the root gate's 14,979
+       registers, 19 ps ahead of the free port registers after the tree, came
+       within 10 ps. The port registers are balanced between setup and hold
+       repair (``PORT_CLOCK_BALANCE = 1``): worst port register from -125.5 ps
+       to -37.3 ps of the mean, 69 of 390 over 25 ps. The flow still leaves
+       -53.6 ps of hold at ``rq_line_start_pin`` after global route; a
+       minimum input budget from the driving register's clock-to-output is
+       not in place.
+     - runs/slice-cts-2.rst, runs/slice-route-2.rst, runs/slice-route-3.rst
+       (open in ``signoff/pending``).
    * - S11
      - A bank SRAM's clock pin was hung on the nearest leaf of its bank gate,
        68 um away, and that leaf's 48 registers saw 164 ps of clock slew
        (limit 60 ps).
      - moderate
-     - Not fixed yet: the SRAM needs a buffer of its own at its clock pin when
-       no leaf driver stands near it.
-     - runs/slice-route-2.rst (open in ``signoff/pending``).
+     - Each SRAM clock pin gets a buffer of its own beside the leaf buffer
+       that it would have hung on, fed from the net above that leaf
+       (``SRAM_CLOCK_BUFFER = 1``), so no leaf carries an SRAM pin.
+     - runs/slice-route-3.rst.
    * - S12
      - The top's request entry gate sat near the root of its tree, about
        400 ps ahead of the registers that decide ``send``, and its enable
@@ -371,6 +377,49 @@ slots of the built design.
        grew past 35 GiB and was killed by the kernel on the 47 GiB build
        machine, twice.
      - moderate
-     - None in the design. The command cannot check this top within the
-       machine's memory, so the item stays open.
-     - runs/top-signoff-1.rst (open in ``signoff/pending``).
+     - None in the design. Run alone (``--only drc,lvs``), the command's
+       process still grew by 0.27 GiB a window and was killed at 44 GiB after
+       127 of 801 windows, so the item stays open as the command's. An own
+       stand-in, ``scripts/drc_windows.py``, runs the flow's deck on sampled
+       windows against a baseline from the encoder; it is weaker than the
+       command's check (fewer windows, no latch-up rule).
+     - runs/top-signoff-1.rst, runs/top-drc-1.rst (open in
+       ``signoff/pending``).
+   * - S17
+     - Rows that hold a placed cell are not cut at the partitions' halos
+       (ODB-0386). The reset synchronizers were held at mid-height before
+       the cut, so eight rows ran through the encoder and the slices, their
+       rails shorted to the partitions' M2 obstructions in six places, and
+       the channel between the slice rows dropped 28.7%.
+     - serious
+     - The keep-out and the held registers come after the cut
+       (``POST_TAPCELL_TCL``).
+     - runs/top-route-2.rst (the shorts and the drop), runs/top-route-3.rst.
+   * - S18
+     - The encoder's clock pin, on its south edge, was fed from a leaf 280 um
+       east whose straight line crosses slice 2. Only M7 runs over a
+       partition, so the wire went round it; its last repeater saw 574 ps of
+       slew, and the encoder was clocked late (hold -113.5 ps at FF at its
+       sample pins).
+     - serious
+     - ``partition_clock_feed.tcl`` rebuilds such a feed through the channels
+       (a BUFx12 every 45 um) and lines every partition's registers up with
+       the top's free port registers from the views' insertion delays.
+     - runs/top-route-2.rst, runs/top-route-3.rst.
+   * - S19
+     - The tree builder left registers on trunk nets (``scratch[6]`` on a net
+       feeding 17 leaf buffers, 314 ps of clock slew; ``u_gather.out_valid``,
+       the early port register).
+     - moderate
+     - ``trunk_registers.tcl`` moves them to the nearest leaf net of the same
+       gate or clock port.
+     - runs/top-route-2.rst, runs/top-route-3.rst.
+   * - S20
+     - Nets from the east region to a far slice's pins route round the slice
+       in between, while placement and the tree estimate the straight line:
+       in the third routed top one BUFx10 drove ``u_slice2/rq_steps[30]``
+       with 973 ps of slew.
+     - serious
+     - Not fixed yet. ``make -f flow/Makefile.top eco-top`` repairs slew on
+       the routed top from sign-off's parasitics (written, not run).
+     - runs/top-route-3.rst (open in ``signoff/pending``).

@@ -101,6 +101,10 @@ Its runs so far (``$PYTHON_EXE scripts/drc_windows.py``, 10 um windows with a
        baseline rule. The three are the supply grid's, which the command
        counts as stock ('signoff help decks'), and were added to the baseline
        by hand with that reason. No GCUT.AUX.1 marker fell in these windows.
+   * - the third routed top's GDS (top-route-3), 120 windows outside the
+       partitions, seed 1, 5 at a time
+     - PASS: every marker of a baseline rule (the grid's via arrays, the kit's
+       cells, and ACTIVE.LUP.1, which the windows cannot judge)
    * - the encoder's GDS with one M3 wire 10 nm wide added at (50.0, 100.0)
        (``tests/drc/bad_gds.py``), ``--windows 0 --at 50.005,101``
      - FAIL, exit 1: M3.W.1 (4 markers), the bad input seen to fail
