@@ -235,6 +235,33 @@ that the stage did not produce the figure.
      - 0
      - 1 router marker
      - 887.8 x 443.9 um
+   * - `top-drc-1`_
+     - top
+     - the command's DRC alone; own DRC stand-in
+     - 
+     - 
+     - 
+     - 
+     - killed at 44 GiB; stand-in passes
+     - 
+   * - `top-route-3`_
+     - top
+     - GDS, sign-off without DRC and LVS
+     - -79.6 (sign-off)
+     - -4,152
+     - -94.4
+     - 0
+     - 0 router markers
+     - 887.8 x 443.9 um, IR 2.03%
+   * - `slice-route-3`_
+     - slice
+     - GDS (flow's figures; sign-off running)
+     - +0.02 (global route)
+     - 0.0
+     - -53.6
+     - 0
+     - 0 router markers
+     - 109,459 cells at synthesis
 
 .. _first-synthesis: first-synthesis.rst
 .. _encoder-place-1: encoder-place.rst
@@ -260,3 +287,6 @@ that the stage did not produce the figure.
 .. _top-signoff-1: top-signoff-1.rst
 .. _top-place-2: top-place-2.rst
 .. _top-route-2: top-route-2.rst
+.. _top-drc-1: top-drc-1.rst
+.. _top-route-3: top-route-3.rst
+.. _slice-route-3: slice-route-3.rst

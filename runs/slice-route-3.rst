@@ -1,0 +1,46 @@
+Slice to GDS on the one-register RTL, with its clock gates balanced
+===================================================================
+
+The slice was built again from synthesis to GDS
+(``make -f flow/Makefile.partitions place-slice``, 4 threads; tree and global
+route 6; ``finish-slice`` 8) in a build folder of its own, from the RTL of
+commit "Hold each piece of the slice's state in one register" and these flow
+changes, each from run slice-route-2's report:
+
+- repair to 20% inside the slew and capacitance limits (45 pins up to 362 ps
+  in slice-route-2);
+- ``GATE_BALANCE = 1``: buffers ahead of the clock gates whose registers are
+  clocked ahead of the free tree's port registers (review row S10);
+- ``PORT_CLOCK_BALANCE = 1``: the port registers balanced between setup and
+  hold repair (S10);
+- ``SRAM_CLOCK_BUFFER = 1``: each SRAM clock pin on a buffer of its own
+  beside its leaf's buffer (S11).
+
+The top of this session (run top-route-3) still uses the views of
+slice-route-2; views of this slice and a top on them are the next step.
+
+Flow
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - Synthesis
+     - 109,459 cells (14,070 um2)
+   * - Placement
+     - -10.7 ps at SS after the placement repair (44 endpoints)
+   * - Clock tree
+     - the nine SRAM clock pins each on a buffer of their own; one buffer
+       ahead of the root gate (its 14,979 registers from -19.0 to +9.7 ps of
+       the free port registers) and one ahead of bank 4's gate; port
+       registers balanced after setup repair, worst from -125.5 ps to
+       -37.3 ps of the mean (69 of 390 over 25 ps); setup +0.04 ps, hold
+       -46.5 ps at ``rq_line_start_pin`` (1,965 hold buffers)
+   * - Global route
+     - no overflow, 981,931 um; setup +0.02 ps, hold -53.6 ps at
+       ``rq_line_start_pin`` (230 hold buffers)
+   * - Detailed route
+     - 40,958, 5,197, 3,645, 98, 19 and 15 violations, then 0 after 8
+       iterations; 80 minutes, 39.4 GB peak
