@@ -319,10 +319,10 @@ slots of the built design.
        registers, 19 ps ahead of the free port registers after the tree, came
        within 10 ps. The port registers are balanced between setup and hold
        repair (``PORT_CLOCK_BALANCE = 1``): worst port register from -125.5 ps
-       to -37.3 ps of the mean, 69 of 390 over 25 ps. The flow still leaves
-       -53.6 ps of hold at ``rq_line_start_pin`` after global route; a
-       minimum input budget from the driving register's clock-to-output is
-       not in place.
+       to -37.3 ps of the mean, 69 of 390 over 25 ps, and sign-off's port
+       skew passes at 30.9 ps. Hold at the input pin registers is still
+       -44.1 ps at FF after routing; a minimum input budget from the driving
+       register's clock-to-output is not in place.
      - runs/slice-cts-2.rst, runs/slice-route-2.rst, runs/slice-route-3.rst
        (open in ``signoff/pending``).
    * - S11
@@ -332,8 +332,10 @@ slots of the built design.
      - moderate
      - Each SRAM clock pin gets a buffer of its own beside the leaf buffer
        that it would have hung on, fed from the net above that leaf
-       (``SRAM_CLOCK_BUFFER = 1``), so no leaf carries an SRAM pin.
-     - runs/slice-route-3.rst.
+       (``SRAM_CLOCK_BUFFER = 1``), so no leaf carries an SRAM pin. The worst
+       clock slew fell from 164 ps at 48 pins to 114 ps at 23 (bank 4's read
+       registers), still over the limit; that leaf was not read yet.
+     - runs/slice-route-3.rst (open in ``signoff/pending``).
    * - S12
      - The top's request entry gate sat near the root of its tree, about
        400 ps ahead of the registers that decide ``send``, and its enable

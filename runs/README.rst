@@ -255,13 +255,13 @@ that the stage did not produce the figure.
      - 887.8 x 443.9 um, IR 2.03%
    * - `slice-route-3`_
      - slice
-     - GDS (flow's figures; sign-off running)
-     - +0.02 (global route)
-     - 0.0
-     - -53.6
+     - GDS, whole sign-off
+     - -29.9 (sign-off)
+     - -1,738
+     - -44.1
      - 0
-     - 0 router markers
-     - 109,459 cells at synthesis
+     - pass
+     - 109,450 cells at synthesis, IR 0.24%
 
 .. _first-synthesis: first-synthesis.rst
 .. _encoder-place-1: encoder-place.rst

@@ -23,27 +23,27 @@ cfs_encoder,setup_slack_ns,0.00436
 cfs_encoder,synth_cells,69078
 cfs_encoder,timed_endpoints,47526
 cfs_encoder,wire_length_um,387223
-cfs_slice,bench_cycles,8817
+cfs_slice,bench_cycles,8818
 cfs_slice,bench_idle_end_ns,2542
 cfs_slice,bench_idle_start_ns,342
-cfs_slice,bench_latency_cycles,11
+cfs_slice,bench_latency_cycles,12
 cfs_slice,bench_line_setup_cycles,32
 cfs_slice,bench_line_setup_group0_cycles,32
-cfs_slice,bench_load_end_ns,8314
+cfs_slice,bench_load_end_ns,8315
 cfs_slice,bench_load_start_ns,2542
 cfs_slice,bench_max_group_spread,10
 cfs_slice,bench_steered40_points_per_1024,1022
 cfs_slice,bench_unsteered_points_per_1024,1024
-cfs_slice,cell_area_um2,16604.9
-cfs_slice,core_area_um2,40787.8
-cfs_slice,die_area_um2,41665
+cfs_slice,cell_area_um2,16626.3
+cfs_slice,core_area_um2,41137.5
+cfs_slice,die_area_um2,42018.4
 cfs_slice,excepted_endpoints,296
 cfs_slice,exceptions,10
-cfs_slice,hold_slack_ns,-0.04554
+cfs_slice,hold_slack_ns,-0.044141
 cfs_slice,max_delays_ns,10.943
 cfs_slice,period_ns,0.943
-cfs_slice,power_mw,46.2381
-cfs_slice,setup_slack_ns,-0.029861
-cfs_slice,synth_cells,108863
+cfs_slice,power_mw,46.2252
+cfs_slice,setup_slack_ns,-0.02989
+cfs_slice,synth_cells,109450
 cfs_slice,timed_endpoints,68326
-cfs_slice,wire_length_um,766551
+cfs_slice,wire_length_um,769889
