@@ -422,6 +422,8 @@ slots of the built design.
        in the third routed top one BUFx10 drove ``u_slice2/rq_steps[30]``
        with 973 ps of slew.
      - serious
-     - Not fixed yet. ``make -f flow/Makefile.top eco-top`` repairs slew on
-       the routed top from sign-off's parasitics (written, not run).
-     - runs/top-route-3.rst (open in ``signoff/pending``).
+     - Not fixed yet. The ECO's slew repair on the routed top made these
+       nets worse (buffers placed over slice 3, setup -319 ps); they need
+       buffers along their routed path through the channels.
+     - runs/top-route-3.rst, runs/top-eco-1.rst (open in
+       ``signoff/pending``).

@@ -253,6 +253,15 @@ that the stage did not produce the figure.
      - 0
      - 0 router markers
      - 887.8 x 443.9 um, IR 2.03%
+   * - `top-eco-1`_
+     - top
+     - timing ECO on top-route-3 (not adopted)
+     - -319.1 (sign-off)
+     - -4,682
+     - -27.1
+     - 0
+     - 0 router markers
+     - 
    * - `slice-route-3`_
      - slice
      - GDS, whole sign-off
@@ -290,3 +299,4 @@ that the stage did not produce the figure.
 .. _top-drc-1: top-drc-1.rst
 .. _top-route-3: top-route-3.rst
 .. _slice-route-3: slice-route-3.rst
+.. _top-eco-1: top-eco-1.rst
