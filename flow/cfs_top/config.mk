@@ -63,6 +63,9 @@ export SETUP_SLACK_MARGIN = 0
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export TNS_END_PERCENT = 100
+# The channel feeds' buffers stay: timing repair estimates a net without them as a straight wire
+# across the partition that the routed net goes round (channel_feed.tcl).
+export SKIP_BUFFER_REMOVAL = 1
 
 # Clock tree
 # Port budgets follow the built tree, so the constraints are read again before repair.

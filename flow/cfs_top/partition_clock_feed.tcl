@@ -449,9 +449,12 @@ namespace eval partition_clock_feed {
     return 1
   }
 
+  # Parasitics after a change: the placement estimate in the flow; the ECO gives its own
+  # command, which reads the sign-off parasitics again and estimates only the new nets.
+  variable update {estimate_parasitics -placement}
+
   proc run {} {
-    variable delay_step
-    variable goal
+    variable update
     set block [ord::get_db_block]
     set added 0
     foreach inst [partitions $block] {
@@ -462,8 +465,17 @@ namespace eval partition_clock_feed {
     }
     if {$added} {
       global_connect
-      estimate_parasitics -placement
+      eval $update
     }
+    balance
+  }
+
+  # Line each partition's registers up with the top's free port registers
+  proc balance {} {
+    variable delay_step
+    variable goal
+    variable update
+    set block [ord::get_db_block]
     for {set round 0} {$round < 16} {incr round} {
       set aim [target $block]
       set changed 0
@@ -491,7 +503,7 @@ namespace eval partition_clock_feed {
       }
       if {!$changed} break
       global_connect
-      estimate_parasitics -placement
+      eval $update
     }
   }
 }

@@ -13,12 +13,15 @@ if {[info commands ::clock_arrival::latencies] eq ""} {
 
 # Read the sign-off parasitics
 set parasitics $::env(ECO_PARASITICS)
-foreach {corner file} {slow SS.spef fast FF.spef} {
-  if {![file exists $parasitics/$file]} {
-    utl::error FLW 970 "no sign-off parasitics $parasitics/$file"
+proc eco_parasitics {} {
+  foreach {corner file} {slow SS.spef fast FF.spef} {
+    if {![file exists $::parasitics/$file]} {
+      utl::error FLW 970 "no sign-off parasitics $::parasitics/$file"
+    }
+    read_spef -corner $corner $::parasitics/$file
   }
-  read_spef -corner $corner $parasitics/$file
 }
+eco_parasitics
 
 proc eco_report {label} {
   puts "ECO $label: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
@@ -56,6 +59,19 @@ foreach name [dict keys [port_clock_balance::port_registers $block]] {
 set times [port_clock_balance::summary before $ports]
 port_clock_balance::delay_early $block [port_clock_balance::instances $block] $ports $times eco_clock_delay 0
 port_clock_balance::summary after $ports
+
+# Line the partitions' registers up with the top's free port registers again where
+# ECO_PARTITION_BALANCE = 1 (the top): a top built on views of a partition's clock tree stage is
+# balanced to that stage's insertion delay, and the routed partition's views give another.
+# partition_clock_feed.tcl puts delay buffers ahead of a partition's clk pin, or takes the tree
+# builder's out; the sign-off parasitics are read again after each change.
+if {[env_var_equals ECO_PARTITION_BALANCE 1]} {
+  source $::env(FLOW_COMMON)/gate_balance.tcl
+  source $::env(TOP_DIR)/partition_clock_feed.tcl
+  set partition_clock_feed::update eco_parasitics
+  partition_clock_feed::balance
+  eco_report "after the partition clock balance"
+}
 
 # Repair slew and capacitance first where ECO_REPAIR_DESIGN = 1: at the top, nets from the east
 # region to a far slice's pins route round the slice in between, and a single buffer then drove
