@@ -11,6 +11,11 @@
 # After global placement, before the placement repair, each sink that the net's driver reaches
 # only across a partition (both L-shaped routes cross one) is fed by a chain of buffers along the
 # shortest path through the channels instead, one every $step um, the first beside the driver.
+# Only nets between a slice's pins and the top's own cells or ports are chained. Chaining every
+# net that crosses a partition (1,734 chains, 5,291 buffers) put about 130 chains along the
+# middle channel between slices 0 and 2, where the shortest paths from the encoder to the east
+# region all run, and global routing overflowed there (2,832 overflows after 30 iterations); the
+# router spreads the other nets over the edge channels itself.
 # Sinks on one partition, or within $cluster um of each other among the top's cells, share a
 # chain, whose last buffer drives them all. The placement repair, the tree's repair and the
 # repair after global routing then size the chain on wires that follow the route.
@@ -249,6 +254,14 @@ namespace eval channel_feed {
     return 0
   }
 
+  # Is a pin on a partition, or on a slice?
+  proc on_block {term} {
+    return [expr {![string match {*dbBTerm*} $term] && [[[$term getInst] getMaster] isBlock]}]
+  }
+  proc on_slice {term} {
+    return [expr {[on_block $term] && [[[$term getInst] getMaster] getName] eq "cfs_slice"}]
+  }
+
   # The driver and the sinks of a net
   proc ends {net} {
     set driver ""
@@ -276,6 +289,24 @@ namespace eval channel_feed {
     variable max_groups
     variable grid
     set block [ord::get_db_block]
+    # Timing-driven global placement leaves its own repair buffers (place*), laid out along the
+    # straight estimate: a chain built to the first of them ended there, and the rest still ran
+    # round the slice in between (slice 2's ga_data[160] went on through five more buffers and
+    # 400 um of wire to its gather register). They go first, and the placement repair buffers
+    # the nets again, chains included.
+    set placed_buffers {}
+    foreach inst [$block getInsts] {
+      if {[regexp {^place[0-9]+$} [$inst getName]] && [[$inst getMaster] getName] ne "" && \
+          [string match {BUF*} [[$inst getMaster] getName]]} {
+        lappend placed_buffers [$inst getName]
+      }
+    }
+    if {[llength $placed_buffers]} {
+      # remove_buffers needs parasitics (EST-0104)
+      estimate_parasitics -placement
+      remove_buffers {*}$placed_buffers
+      puts "Channel feed: [llength $placed_buffers] buffers of global placement removed"
+    }
     set boxes [boxes $block]
     build_grid $block $boxes
     set cell [[ord::get_db] findMaster $master]
@@ -297,10 +328,14 @@ namespace eval channel_feed {
       set from_point [where $driver]
       # Group the sinks that the driver reaches only across a partition
       set groups [dict create]
+      set from_slice [on_slice $driver]
       foreach sink $sinks {
+        set to_slice [on_slice $sink]
+        # Only nets between a slice's pins and the top's own cells or ports
+        if {$from_slice == $to_slice || [on_block $driver] && [on_block $sink]} continue
         set point [where $sink]
         if {![blocked $boxes $from_point $point]} continue
-        if {![string match {*dbBTerm*} $sink] && [[[$sink getInst] getMaster] isBlock]} {
+        if {$to_slice} {
           set key "P [[$sink getInst] getName]"
         } else {
           lassign $point x y
