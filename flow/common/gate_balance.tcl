@@ -110,8 +110,15 @@ namespace eval gate_balance {
     set cell [[ord::get_db] findMaster $master]
     set clock_pin [$gate findITerm CLK]
     lassign [$gate getLocation] x y
-    for {set index 0} {$index < $count} {incr index} {
-      set name [string map {. _ [ _ ] _ \\ {}} "gate_delay_[$gate getName]_$index"]
+    # A gate delayed in an earlier round already has buffers _0 and up: new ones take the next
+    # free numbers (a name in use gave a NULL instance)
+    set base [string map {. _ [ _ ] _ \\ {}} "gate_delay_[$gate getName]"]
+    set next 0
+    for {set added 0} {$added < $count} {incr added} {
+      while {[$block findInst ${base}_$next] ne "NULL"} {
+        incr next
+      }
+      set name ${base}_$next
       set buffer [odb::dbInst_create $block $cell $name]
       set net [odb::dbNet_create $block ${name}_net]
       $net setSigType CLOCK
