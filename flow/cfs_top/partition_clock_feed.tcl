@@ -354,8 +354,21 @@ namespace eval partition_clock_feed {
     return [tcl::mathfunc::max {*}[dict values [dict get $found clk]]]
   }
 
-  # The mean arrival of the top's port registers on the free tree of clk
+  # The target arrival for the partitions' registers. In the flow: the mean arrival of the top's
+  # port registers on the free tree of clk, which gate_balance.tcl lines the gated branches up
+  # with. With target_all = 1 (the ECO): the mean arrival of all the top's registers on clk, which
+  # sign-off's port budgets count from. Both were within 3 ps after the tree of this session's
+  # top (1,311.0 ps over 8 free port registers, 1,313.6 ps over all 2,237).
+  variable target_all 0
   proc target {block} {
+    variable target_all
+    if {$target_all} {
+      set times [dict values [::gate_balance::arrivals]]
+      if {![llength $times]} {
+        utl::error FLW 966 "no register on clk"
+      }
+      return [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+    }
     set ports [dict create]
     foreach name [dict keys [::port_clock_balance::port_registers $block]] {
       dict set ports [string map {\\ {}} $name] 1

@@ -69,6 +69,7 @@ if {[env_var_equals ECO_PARTITION_BALANCE 1]} {
   source $::env(FLOW_COMMON)/gate_balance.tcl
   source $::env(TOP_DIR)/partition_clock_feed.tcl
   set partition_clock_feed::update eco_parasitics
+  set partition_clock_feed::target_all 1
   partition_clock_feed::balance
   eco_report "after the partition clock balance"
 }
