@@ -8,8 +8,9 @@
 # on its east edge in the column channel, round slice 3: one BUFx10 drove u_slice2/rq_steps[30]
 # with 973 ps of slew, and slice 2's gather outputs missed setup by 80 ps (review row S20).
 #
-# After global placement, before the placement repair, each sink that the net's driver reaches
-# only across a partition (both L-shaped routes cross one) is fed by a chain of buffers along the
+# After global placement, before the placement repair, each sink whose straight route from the
+# net's driver would cross a partition (either L-shaped route crosses one) is fed by a chain of
+# buffers along the
 # shortest path through the channels instead, one every $step um, the first beside the driver.
 # Only nets between a slice's pins and the top's own cells or ports are chained. Chaining every
 # net that crosses a partition (1,734 chains, 5,291 buffers) put about 130 chains along the
@@ -69,12 +70,15 @@ namespace eval channel_feed {
     return 0
   }
 
-  # Both L-shaped routes from a to b cross a partition
+  # Either L-shaped route from a to b crosses a partition. The placement repair buffers a net
+  # along one of them: in this session's fourth top, slices 0 and 2 took scan_en from one buffer
+  # in the south edge channel, placed on the L that crosses slice 2, and global routing could not
+  # take that net over the slice (359 overflows on each of two such nets).
   proc blocked {boxes a b} {
     lassign $a ax ay
     lassign $b bx by
-    if {!([crosses $boxes $ax $ay $bx $ay] || [crosses $boxes $bx $ay $bx $by])} {
-      return 0
+    if {[crosses $boxes $ax $ay $bx $ay] || [crosses $boxes $bx $ay $bx $by]} {
+      return 1
     }
     return [expr {[crosses $boxes $ax $ay $ax $by] || [crosses $boxes $ax $by $bx $by]}]
   }
@@ -301,12 +305,35 @@ namespace eval channel_feed {
         lappend placed_buffers [$inst getName]
       }
     }
-    if {[llength $placed_buffers]} {
-      # remove_buffers needs parasitics (EST-0104)
-      estimate_parasitics -placement
-      remove_buffers {*}$placed_buffers
-      puts "Channel feed: [llength $placed_buffers] buffers of global placement removed"
+    # remove_buffers is not used: given names it strips every buffer in the design (the fourth
+    # top of this session lost all 26,314, the ports' buffers among them, and 590 output ports
+    # were left on unbuffered wires of up to 300 um), and given instances it still took 14,513
+    # for 6,337. Each buffer's loads go back on its input net instead; one that drives a port
+    # stays.
+    set removed 0
+    foreach name $placed_buffers {
+      set inst [$block findInst $name]
+      set in [[$inst findITerm A] getNet]
+      set out [[$inst findITerm Y] getNet]
+      if {$in eq "NULL" || $out eq "NULL" || [llength [$out getBTerms]]} continue
+      set loads {}
+      foreach iterm [$out getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          lappend loads $iterm
+        }
+      }
+      foreach iterm [$inst getITerms] {
+        $iterm disconnect
+      }
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $in
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out
+      incr removed
     }
+    puts "Channel feed: $removed of [llength $placed_buffers] buffers of global placement removed"
     set boxes [boxes $block]
     build_grid $block $boxes
     set cell [[ord::get_db] findMaster $master]
@@ -376,6 +403,9 @@ namespace eval channel_feed {
         set upstream $net
         foreach point $points {
           lassign $point x y
+          while {[$block findInst "chan_feed_$counter"] ne "NULL"} {
+            incr counter
+          }
           set name "chan_feed_$counter"
           incr counter
           set buffer [odb::dbInst_create $block $cell $name]
