@@ -163,4 +163,7 @@ global_connect
 check_placement
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+# The ECO changes no constraint, so the routed block's SDC is taken over as it is. write_sdc stopped
+# here with 'invalid command name "rite_sdc"' after the encoder's second ECO, once the file was
+# already written up to its design rules.
+file copy -force $::env(RESULTS_DIR)/eco_in.sdc $::env(RESULTS_DIR)/5_route.sdc
