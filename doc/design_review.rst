@@ -427,3 +427,15 @@ slots of the built design.
        buffers along their routed path through the channels.
      - runs/top-route-3.rst, runs/top-eco-1.rst (open in
        ``signoff/pending``).
+   * - S21
+     - The slice's tree leaves a few long wires: ``clknet_2_3_0_clk_regs``,
+       a mid-level net of the port registers' tree, reaches 17 sinks up to
+       126 um away (56 fF, 210 ps of slew at FF), and bank 4's gated tree
+       has leaf nets of 85 and 105 um. The input pin registers below the
+       first are clocked later at FF than at SS, so their hold (-44.1 ps at
+       FF) cannot be repaired inside their setup budget, and bank 4's read
+       registers see 114 ps of clock slew.
+     - moderate
+     - Not fixed yet: a distance limit on the tree's wires or a split of
+       those three nets, in the next slice build.
+     - runs/slice-route-4.rst (open in ``signoff/pending``).

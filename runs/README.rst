@@ -271,6 +271,24 @@ that the stage did not produce the figure.
      - 0
      - pass
      - 109,450 cells at synthesis, IR 0.24%
+   * - `slice-route-4`_
+     - slice
+     - GDS, whole sign-off
+     - -29.9 (sign-off)
+     - -1,738
+     - -44.1
+     - 0
+     - pass
+     - rebuilt on a new machine; every figure as slice-route-3
+   * - `encoder-eco-2`_
+     - encoder
+     - GDS, ECO, whole sign-off
+     - +4.4 (sign-off)
+     - 0
+     - +2.1
+     - 0
+     - pass
+     - rebuilt on a new machine; every figure as encoder-eco-1
 
 .. _first-synthesis: first-synthesis.rst
 .. _encoder-place-1: encoder-place.rst
@@ -300,3 +318,5 @@ that the stage did not produce the figure.
 .. _top-route-3: top-route-3.rst
 .. _slice-route-3: slice-route-3.rst
 .. _top-eco-1: top-eco-1.rst
+.. _slice-route-4: slice-route-4.rst
+.. _encoder-eco-2: encoder-eco-2.rst

@@ -1,11 +1,11 @@
 name,figure,value
-cfs_encoder,bench_cycles,8817
+cfs_encoder,bench_cycles,8818
 cfs_encoder,bench_idle_end_ns,2542
 cfs_encoder,bench_idle_start_ns,342
-cfs_encoder,bench_latency_cycles,11
+cfs_encoder,bench_latency_cycles,12
 cfs_encoder,bench_line_setup_cycles,32
 cfs_encoder,bench_line_setup_group0_cycles,32
-cfs_encoder,bench_load_end_ns,8314
+cfs_encoder,bench_load_end_ns,8315
 cfs_encoder,bench_load_start_ns,2542
 cfs_encoder,bench_max_group_spread,10
 cfs_encoder,bench_steered40_points_per_1024,1022

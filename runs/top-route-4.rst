@@ -1,0 +1,54 @@
+Top with signal feeds through the channels, on this session's partitions
+=========================================================================
+
+The build folder of the earlier sessions was gone, so the top was built
+again, on the partitions rebuilt in this session (runs/slice-route-4.rst,
+runs/encoder-eco-2.rst). To start it while the slice was still being routed,
+its placement, tree and global route used the slice's views of its clock tree
+stage (``make -f flow/Makefile.top views-slice VIEW_STAGE=4_cts``) and the
+encoder's routed views; the routed slice's views replaced them before the ECO
+and sign-off (see "Views" below). Placement and global route ran at 4
+threads (``make -f flow/Makefile.top grt-top``), detailed routing and the
+finish at 10.
+
+The change of this run is ``flow/cfs_top/channel_feed.tcl`` (review row S20):
+after global placement, each sink whose straight route from its driver would
+cross a partition gets a chain of buffers along the shortest path through the
+channels, one BUFx4 every 60 um. It took five global placements to get right;
+each attempt was judged at global route:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Attempt
+     - Chains
+     - Global route
+   * - 1
+     - every net whose two L-shaped routes both cross a partition: 1,734
+       chains, 5,291 buffers
+     - 2,832 overflows after 30 iterations: about 130 chains (the encoder's
+       outputs to the east region) ran along the middle channel between
+       slices 0 and 2
+   * - 2
+     - only nets between a slice's pins and the top's cells or ports: 695
+       chains, 1,841 buffers
+     - no overflow, 901,717 um; but the chains ended at the first of the
+       timing-driven placer's own buffers, so slice 2's ``ga_data[160]`` still
+       went round slice 3 through five more buffers and 400 um of wire
+       (-80 ps)
+   * - 3
+     - as 2, with the placer's buffers taken out by ``remove_buffers``
+     - stopped at the tree: ``gate_balance.tcl`` gave a gate's second round of
+       buffers names already in use (fixed)
+   * - 4
+     - 575 chains, 4,518 buffers
+     - 2,405 overflows on two nets: slices 0 and 2 took ``scan_en`` from one
+       buffer in the south edge channel, on the L that crosses slice 2; and
+       ``remove_buffers``, given names, had stripped all 26,314 buffers of the
+       top, the ports' among them (590 output ports at up to 650 ps of slew)
+   * - 5
+     - either L crossing a partition counts; the placer's 5,507 buffers (all
+       but the 830 that drive ports) taken out by hand: 575 chains, 4,518
+       buffers, 262 mm through the channels
+     - no overflow, 881,505 um
