@@ -91,7 +91,9 @@ eco_report repaired
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     set entry [dict get $before [$inst getName]]
-    if {[lindex $entry 0] eq [[$inst getMaster] getName]} {
+    # Same name, master and place: a cell rebuilt under its old name (a partition's clock feed
+    # moved up the tree) must be legalized again
+    if {[lindex $entry 0] eq [[$inst getMaster] getName] && [lindex $entry 1] eq [$inst getLocation]} {
       $inst setPlacementStatus LOCKED
     }
   }
