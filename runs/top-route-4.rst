@@ -52,3 +52,56 @@ each attempt was judged at global route:
        but the 830 that drive ports) taken out by hand: 575 chains, 4,518
        buffers, 262 mm through the channels
      - no overflow, 881,505 um
+
+Flow of attempt 5
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - Placement
+     - 575 chains, 4,518 buffers, 262 mm through the channels
+   * - Clock tree
+     - gated branches and partitions lined up with the free port registers
+       (1,310.9 ps at SS on placement parasitics; the encoder's clk fed 446
+       um through the channels by 10 buffers); setup -119.4 ps at
+       ``u_encoder/scan_in[6]`` (21 endpoints); hold -33.6 ps with the 10 ps
+       margin at ``u_request.request_valid`` (2,183 hold buffers)
+   * - Global route
+     - no overflow, 881,505 um; setup -165.9 ps at ``u_encoder/scan_in[6]``
+       (26 endpoints); hold -42.5 ps with the margin at
+       ``u_request.accepted`` (307 hold buffers)
+   * - Detailed route
+     - 3,575, 395, 242, 11, 5, 5 violations, then 0; 38 minutes at 10
+       threads, 33.9 GB
+   * - Finish
+     - the flow's own static drop 1.31% VDD, 1.33% VSS
+
+Views
+-----
+
+The slice's views of its clock tree stage give a clock insertion 75 ps over
+those of the routed slice at SS (mean of the clock tree path values, 623.9
+against 548.3 ps; 40 ps was the figure that the sign-off manual gives for
+such views). Before the ECO, the routed slice's views and the encoder's views
+after its ECO were copied into ``build/flow/cfs_top/views``, and
+``signoff run signoff/cfs_top.toml --only parasitics`` extracted the routed
+top for it.
+
+ECO
+---
+
+``make -f flow/Makefile.top eco-top ECO_SIGNOFF_DIR=build/signoff/eco
+ECO_HOLD_MARGIN=10 ECO_REPAIR_DESIGN=1`` (partition clock balance on, 10
+threads). On the extracted parasitics, before any change: setup -78.8 ps,
+hold -66.2 ps (SS and FF loaded). The partition balance, aimed at the mean of
+all the top's registers (1,176.4 ps at SS), found the encoder 101 ps late and
+moved its clock feed one tree level up (then +8.4 ps); slices 0 and 2 stood at
++10 ps and slices 1 and 3 at +27 ps, which it cannot mend, since it takes out
+only the tree builder's delay buffers and not the feed's own. The first try
+stopped at the placement check: the encoder's rebuilt feed kept its buffers'
+names, and the ECO locked cells by name and master (fixed: by place too). Its
+repair reached setup -45.1 ps (``u_encoder/scan_in[7]``) and hold -14.7 ps
+(``u_request.accepted``) before it stopped.
