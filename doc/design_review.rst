@@ -422,11 +422,15 @@ slots of the built design.
        in the third routed top one BUFx10 drove ``u_slice2/rq_steps[30]``
        with 973 ps of slew.
      - serious
-     - Not fixed yet. The ECO's slew repair on the routed top made these
-       nets worse (buffers placed over slice 3, setup -319 ps); they need
-       buffers along their routed path through the channels.
-     - runs/top-route-3.rst, runs/top-eco-1.rst (open in
-       ``signoff/pending``).
+     - ``channel_feed.tcl``: after global placement, each sink whose straight
+       route from its driver would cross a partition, on a net between a
+       slice's pins and the top's cells or ports, gets a chain of buffers
+       along the shortest path through the channels (575 chains, 4,518
+       buffers). On the fourth routed top the gather paths meet setup (worst
+       setup now -72.3 ps on 8 scan links, from -79.6 ps on 177 gather
+       endpoints), and the slew misses left are on ring outputs and a few
+       other nets (825 ps at most, 20 pins).
+     - runs/top-route-3.rst, runs/top-eco-1.rst, runs/top-route-4.rst.
    * - S21
      - The slice's tree leaves a few long wires: ``clknet_2_3_0_clk_regs``,
        a mid-level net of the port registers' tree, reaches 17 sinks up to
@@ -439,3 +443,17 @@ slots of the built design.
      - Not fixed yet: a distance limit on the tree's wires or a split of
        those three nets, in the next slice build.
      - runs/slice-route-4.rst (open in ``signoff/pending``).
+   * - S22
+     - To start the top before the slice was routed, the fourth routed top
+       was placed and routed on the slice's views of its clock tree stage.
+       That abstract's obstructions end 0.6 um short of the routed slice's at
+       one edge, and the top's own wires overlap the routed slice's shapes
+       inside the slices' outlines (107 places on M2 and 25 on M4 at slice
+       1's north edge): probable shorts. Its clock insertion was also 75 ps
+       over the routed slice's at SS.
+     - serious
+     - Not fixed: the top must be built again on the routed slice's views,
+       as ``make signoff`` does. The sign-off command's macros check finds
+       the abstract's 10 differences; the command's LVS, which would judge
+       the overlaps, cannot run on the top here (S16).
+     - runs/top-route-4.rst (open in ``signoff/pending``).

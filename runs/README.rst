@@ -289,6 +289,16 @@ that the stage did not produce the figure.
      - 0
      - pass
      - rebuilt on a new machine; every figure as encoder-eco-1
+   * - `top-route-4`_
+     - top
+     - GDS, ECO, sign-off without DRC and LVS
+     - -72.3 (sign-off)
+     - -221
+     - -17.0
+     - 0
+     - not run
+     - channel feeds; built on the slice's tree-stage abstract, wires overlap
+       the slices' edges (S22)
 
 .. _first-synthesis: first-synthesis.rst
 .. _encoder-place-1: encoder-place.rst
@@ -320,3 +330,4 @@ that the stage did not produce the figure.
 .. _top-eco-1: top-eco-1.rst
 .. _slice-route-4: slice-route-4.rst
 .. _encoder-eco-2: encoder-eco-2.rst
+.. _top-route-4: top-route-4.rst

@@ -105,3 +105,79 @@ stopped at the placement check: the encoder's rebuilt feed kept its buffers'
 names, and the ECO locked cells by name and master (fixed: by place too). Its
 repair reached setup -45.1 ps (``u_encoder/scan_in[7]``) and hold -14.7 ps
 (``u_request.accepted``) before it stopped.
+
+The second try, with cells locked only where their place is unchanged, gave
+the same repair (60 buffers from the slew repair in 67 nets, 108 cells
+resized, 431 hold buffers; ECO repaired: setup -45.1 ps, hold -14.7 ps on its
+own view), legalized the rebuilt feed, and routed 2,543 nets again (5,486,
+316, 251, 7, 2, 2 violations, then 0). Fill, the final report and the GDS
+followed (``make -f flow/Makefile.top eco-top``, 62 minutes in all).
+
+Sign-off
+--------
+
+``signoff run signoff/cfs_top.toml -j 10 --only`` every check but ``drc``
+and ``lvs``, on the top after the ECO:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - top-route-3
+     - This run
+   * - Setup, func, SS
+     - -79.6 ps, 177 endpoints, TNS -4.15 ns (slice 2's ``ga_data`` to the
+       gather registers)
+     - -72.3 ps, 8 endpoints, TNS -0.22 ns: ``scan_in`` ports to the
+       partitions' ``scan_in`` pins (func mode); the gather paths meet
+   * - Hold
+     - -72.4 ps at SS, -67.6 ps at TT (encoder's sample pins), -94.4 ps at
+       FF (ring station)
+     - -17.0 ps at SS (slice 1's ``ga_data`` to the gather registers, 39
+       endpoints), -6.7 ps at TT, -15.4 ps at FF (``req_valid`` to
+       ``u_request.accepted``, 134 endpoints)
+   * - Port skew
+     - 96.2 ps at SS, 2 of 1,043 over
+     - 48.0 ps at SS, 58.8 ps at TT, 63.6 ps at FF, 1 of 1,044 over
+       (``u_gather.slice_part[3].gather_data[24]``)
+   * - Clock slew at TT
+     - 220.3 ps, 127 pins over
+     - 208.1 ps at ``u_registers.top_station.mirror[9]``, 131 pins over
+   * - Slew
+     - 27 pins, worst 973 ps at ``u_slice2/rq_steps[30]``
+     - 20 pins at SS, worst 825 ps at ``wire28649/A``, then the
+       ``ring_out_data`` ports (659 ps)
+   * - macros
+     - pass
+     - FAIL: 10 differences between the slice abstract in the database (the
+       clock tree stage's) and the routed slice's (review row S22)
+   * - IR drop
+     - 2.03%
+     - pass (figure in the table below)
+
+Verdict SIGNOFF FAIL: 22 checks pass (routing, IR drop 1.96%, power 209.5 mW,
+structure, rtl, equiv, bench, gatesim, mutants, crossings and the rest);
+``macros`` fails; slack, clocks, electrical, levels and record stand open;
+DRC and LVS were not run (the command's DRC step does not fit in this
+machine's memory on the top, review row S16).
+
+The abstract mismatch (S22)
+---------------------------
+
+The macros check found the database's slice abstract, from the clock tree
+stage, different from the routed slice's on 10 layers: its obstructions end
+at 204.143 um of the slice's 205.2 um height, the routed slice's at 204.755
+um. A KLayout count on the merged GDS (the top cell's own shapes, on M2 to
+M6, inside the slices' outlines, against the slices' shapes) found overlaps
+at the slices' outer edges: 107 on M2, 132 on M3 and 25 on M4 (1.2 um2 in
+all) in slice 1's north band, and tens of small ones along the south row's
+south edges. Shapes of the top's nets on top of a slice's rails or wires are
+shorts unless they are that slice's own pins, and on M2 and M3 there are no
+slice pins, so most of them are probable shorts. The own windowed DRC run on
+four windows in slice 1's north band passed (no marker outside the baseline),
+as it would: an overlap on one layer is one shape to a DRC deck. Only the
+command's LVS would judge them, and it cannot run on the top here. This top
+is therefore not a layout for hand-off; the next top must be built on the
+routed slice's views (``make -f flow/Makefile.top views finish-top`` after the
+slice, as ``make signoff`` does).
