@@ -181,3 +181,34 @@ command's LVS would judge them, and it cannot run on the top here. This top
 is therefore not a layout for hand-off; the next top must be built on the
 routed slice's views (``make -f flow/Makefile.top views finish-top`` after the
 slice, as ``make signoff`` does).
+
+Flat timing
+-----------
+
+``make flat-timing`` on the three levels' sign-off netlists and parasitics
+(this run's top, slice-route-4, encoder-eco-2), 30 minutes; result MISS
+(24 miss rows). From ``build/flat/summary.txt``:
+
+::
+
+    Mode   Corner Parasitics  Setup WNS    Setup TNS  Failing   Hold WNS     Hold TNS  Failing Result
+    func   slow   spef            -83.4      -8743.7      902      -33.3      -1135.0       67 MISS
+    func   fast   spef            128.6          0.0        0      -27.3      -2502.9      193 MISS
+    shift  slow   spef           5296.5          0.0        0        1.2          0.0        0 met
+    shift  fast   spef           5452.5          0.0        0      -23.9        -69.3        4 MISS
+
+The worst setup is across the encoder's inputs (-83.4 ps) and slice 2's
+(-59.6 ps); the partitions' registers spread over 51 to 197 ps of clock
+arrival against the 30 ps limit (the third top: setup -93.8 ps, hold -30.3
+ps at SS and -94.4 ps at FF, spreads 75 to 301 ps).
+
+Not done in this session
+------------------------
+
+- The top's DRC through the sign-off command was started alone once more
+  (``--only drc``, own ``--out``) and stopped by hand after 22 minutes, before
+  its DRC step began (it was still in its routing preparation, at 8 to 12 GB),
+  since the session was ending; so the ``tool:`` rows were not tried again in
+  full.
+- The ECO's partition balance cannot take out the feed's own delay buffers,
+  so slices 1 and 3 stayed 27 ps late against the top's mean.
