@@ -299,6 +299,15 @@ that the stage did not produce the figure.
      - not run
      - channel feeds; built on the slice's tree-stage abstract, wires overlap
        the slices' edges (S22)
+   * - `slice-cts-3`_
+     - slice
+     - clock tree (four settings)
+     - -16.2
+     - 
+     - -3.2
+     - 
+     - 
+     - tree's long wires split (S21): hold at FF from -45.7 ps
 
 .. _first-synthesis: first-synthesis.rst
 .. _encoder-place-1: encoder-place.rst
@@ -331,3 +340,4 @@ that the stage did not produce the figure.
 .. _slice-route-4: slice-route-4.rst
 .. _encoder-eco-2: encoder-eco-2.rst
 .. _top-route-4: top-route-4.rst
+.. _slice-cts-3: slice-cts-3.rst

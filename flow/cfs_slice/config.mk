@@ -63,5 +63,11 @@ export CAP_MARGIN = 20
 export GATE_BALANCE = 1
 export PORT_CLOCK_BALANCE = 1
 export SRAM_CLOCK_BUFFER = 1
+# The tree's long wires (review row S21): buffers every 40 um on the tree's own segments, and one
+# more buffer level on each tree level that holds a net over 80 um (clock_split.tcl). At the tree
+# stage this took setup from -28.5 to -16.2 ps and hold from -45.7 to -3.2 ps at FF (-15.3 to
+# +30.4 ps at SS); each alone gave -39.9/-30.2 ps (distance) and -29.3/-11.5 ps (split).
+export CTS_BUF_DISTANCE = 40
+export CLOCK_NET_SPLIT = 80
 
 include $(FLOW_COMMON)/partition_backend.mk

@@ -35,6 +35,13 @@ proc clock_leaf_nets {net} {
   return $leaves
 }
 
+# Split the tree's long nets (CLOCK_NET_SPLIT, in um; see clock_split.tcl)
+# Before the SRAM pins are hung, so that each SRAM pin is clocked at its registers' level.
+if {[env_var_exists_and_non_empty CLOCK_NET_SPLIT]} {
+  source $::env(FLOW_COMMON)/clock_split.tcl
+  clock_split::run $::env(CLOCK_NET_SPLIT)
+}
+
 set block [ord::get_db_block]
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name net_name
@@ -89,7 +96,7 @@ foreach entry $::sram_clock_pins {
     puts "SRAM $inst_name clk on [$best getName] ([llength $leaves] leaf nets under $net_name)"
   }
 }
-if {[env_var_equals SRAM_CLOCK_BUFFER 1]} {
+if {[env_var_equals SRAM_CLOCK_BUFFER 1] || [env_var_exists_and_non_empty CLOCK_NET_SPLIT]} {
   global_connect
 }
 
