@@ -163,6 +163,20 @@ module cfs_tb;
         join_none
     end
 
+    // ------------------------------------------------------------------
+    // Scan inputs in the functional mode
+    // With scan_en low every scan flop takes its functional input, so no output may depend on
+    // scan_in. The functional constraints count on this (flow/cfs_top/func.sdc): scan_in takes a
+    // new random word at each falling edge of its chain's clock, and every check below still holds.
+
+    always @(negedge clk)
+        if (!scan_en)
+            scan_in[7:0] <= 8'($urandom);
+
+    always @(negedge ring_clk)
+        if (!scan_en)
+            scan_in[8] <= 1'($urandom);
+
     task automatic tick(int count);
         repeat (count) @(negedge clk);
     endtask

@@ -70,6 +70,12 @@ export SKIP_BUFFER_REMOVAL = 1
 # Clock tree
 # Port budgets follow the built tree, so the constraints are read again before repair.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
+# The tree's long wires: in the fourth routed top the ring clock's tree reached the ring station's
+# registers through level-4 nets of 150 to 230 um and leaf nets of 126 to 138 um (131 clock pins
+# over the 60 ps slew limit). Buffers every 60 um on the tree's own segments, and one more buffer
+# level on each tree level that holds a net over 80 um (flow/common/clock_split.tcl).
+export CTS_BUF_DISTANCE = 60
+export CLOCK_NET_SPLIT = 80
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 export TOP_SDC = $(SDC_FILE)

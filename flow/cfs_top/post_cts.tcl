@@ -10,6 +10,11 @@ source $::env(TOP_DIR)/partition_clock_feed.tcl
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 trunk_registers::run
+if {[env_var_exists_and_non_empty CLOCK_NET_SPLIT]} {
+  source $::env(FLOW_COMMON)/clock_split.tcl
+  clock_split::run $::env(CLOCK_NET_SPLIT)
+  global_connect
+}
 estimate_parasitics -placement
 gate_balance::run
 partition_clock_feed::run
