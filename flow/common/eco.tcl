@@ -74,6 +74,13 @@ if {[env_var_equals ECO_PARTITION_BALANCE 1]} {
   eco_report "after the partition clock balance"
 }
 
+# Chain buffers along long port nets where ECO_PORT_FEED = 1 (the top; see port_feed.tcl)
+if {[env_var_equals ECO_PORT_FEED 1]} {
+  source $::env(TOP_DIR)/port_feed.tcl
+  port_feed::run
+  eco_report "after the port feeds"
+}
+
 # Repair slew and capacitance first where ECO_REPAIR_DESIGN = 1: at the top, nets from the east
 # region to a far slice's pins route round the slice in between, and a single buffer then drove
 # over 500 um of wire (973 ps of slew at u_slice2/rq_steps[30], run top-route-3).
