@@ -407,7 +407,9 @@ namespace eval partition_clock_feed {
     }
   }
 
-  # Take out one of the tree builder's delay buffers above a pin that feed it alone
+  # Take out one delay buffer above a pin that feeds it alone: the tree builder's, or one that
+  # delay_pin put there in an earlier balance (in the fourth top's ECO, slices 1 and 3 stayed 27 ps
+  # late because only the tree builder's could go)
   proc hasten_pin {block pin} {
     set net [$pin getNet]
     for {set depth 0} {$depth < 32} {incr depth} {
@@ -416,7 +418,7 @@ namespace eval partition_clock_feed {
         return 0
       }
       set inst [$driver getInst]
-      if {[string match {delaybuf_*} [$inst getName]]} {
+      if {[string match {delaybuf_*} [$inst getName]] || [string match {feed_delay_*} [$inst getName]]} {
         set input [[$inst findITerm A] getNet]
         set sinks {}
         foreach iterm [$net getITerms] {
