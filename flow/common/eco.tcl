@@ -152,6 +152,27 @@ foreach name [dict keys $touched] {
     lappend nets $net
   }
 }
+# Nets that a partition's new abstract reaches (ECO_REROUTE_NETS, from abstract_conflicts.py): one
+# pin is taken off and put back, so that the incremental global route takes the net again.
+if {[env_var_exists_and_non_empty ECO_REROUTE_NETS] && [file exists $::env(ECO_REROUTE_NETS)]} {
+  set stream [open $::env(ECO_REROUTE_NETS)]
+  set reroute 0
+  foreach name [split [string trim [read $stream]] "\n"] {
+    set net [$block findNet $name]
+    if {$name eq "" || $net eq "NULL"} {
+      continue
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend nets $net
+    incr reroute
+  }
+  close $stream
+  puts "ECO: $reroute nets routed again for the partitions' new abstracts"
+}
 foreach net $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
