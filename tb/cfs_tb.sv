@@ -166,8 +166,8 @@ module cfs_tb;
     // ------------------------------------------------------------------
     // Scan inputs in the functional mode
     // With scan_en low every scan flop takes its functional input, so no output may depend on
-    // scan_in. The functional constraints count on this (flow/cfs_top/func.sdc): scan_in takes a
-    // new random word at each falling edge of its chain's clock, and every check below still holds.
+    // scan_in: it takes a new random word at each falling edge of its chain's clock, and every
+    // check below still holds, on the RTL and, through sign-off's gatesim, on the netlists.
 
     always @(negedge clk)
         if (!scan_en)

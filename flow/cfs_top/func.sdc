@@ -78,14 +78,6 @@ set_input_delay {*}$ring -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$ring -max [expr {0.40 * $ring_period}] [get_ports {scan_out[8]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[8]}]
 
-# scan_in reaches only the scan flops' SI pins, which the case analysis on scan_en above deselects
-# in this mode, so no functional path starts at it; the scan flops' SI setup check does not follow
-# their SE pin, and without this the partitions' first scan flops are timed against the 40% budget
-# through the top's channel wire. The bench drives a random word on scan_in at every falling edge
-# while scan_en is low (tb/cfs_tb.sv), and sign-off's gatesim runs it on the netlists, so an output
-# that depended on scan_in would fail its checks. The hold checks stay, and shift mode times these
-# paths in full.
-set_false_path -setup -from [get_ports {scan_in[*]}]
 
 # Asynchronous resets
 # Each reset enters a two-flop synchronizer, so only a bound of one period of its clock is kept.

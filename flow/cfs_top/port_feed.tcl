@@ -83,13 +83,18 @@ namespace eval port_feed {
       } else {
         lassign [list $px $py $cx $cy] x0 y0 x1 y1
       }
-      # The sink moves to the last new net; the source keeps the old one.
+      # The port keeps its net, whose name is the port's: the netlist writes a net of the port's
+      # name as the port itself, so a port moved to a new net while its old net kept the driver
+      # came out as a loop with two drivers (the first try, run top-route-5). For an output the
+      # driving cell moves to the first new net, for an input the load to the last.
+      $iterm disconnect
       if {$output} {
-        $bterm disconnect
+        set upstream [odb::dbNet_create $block "port_feed_[incr count]_source"]
+        $upstream setSigType SIGNAL
+        $iterm connect $upstream
       } else {
-        $iterm disconnect
+        set upstream $net
       }
-      set upstream $net
       for {set k 1} {$k <= $n} {incr k} {
         incr count
         set name "port_feed_$count"
@@ -110,8 +115,12 @@ namespace eval port_feed {
         set upstream $downstream
         incr buffers
       }
+      # The last buffer drives the port's own net for an output, the load for an input.
       if {$output} {
-        $bterm connect $upstream
+        set last [$block findInst $name]
+        [$last findITerm Y] disconnect
+        [$last findITerm Y] connect $net
+        odb::dbNet_destroy $upstream
       } else {
         $iterm connect $upstream
       }

@@ -152,8 +152,7 @@ foreach name [dict keys $touched] {
     lappend nets $net
   }
 }
-# Nets that a partition's new abstract reaches (ECO_REROUTE_NETS, from abstract_conflicts.py): one
-# pin is taken off and put back, so that the incremental global route takes the net again.
+# Nets that a partition's new abstract reaches (ECO_REROUTE_NETS, from abstract_conflicts.py)
 if {[env_var_exists_and_non_empty ECO_REROUTE_NETS] && [file exists $::env(ECO_REROUTE_NETS)]} {
   set stream [open $::env(ECO_REROUTE_NETS)]
   set reroute 0
@@ -162,18 +161,22 @@ if {[env_var_exists_and_non_empty ECO_REROUTE_NETS] && [file exists $::env(ECO_R
     if {$name eq "" || $net eq "NULL"} {
       continue
     }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-      $iterm disconnect
-      $iterm connect $net
-    }
     lappend nets $net
     incr reroute
   }
   close $stream
   puts "ECO: $reroute nets routed again for the partitions' new abstracts"
 }
+# Each such net has one pin taken off and put back, so that the incremental global route takes it
+# again and the detailed router has its guides. A database read back from DEF has no guides: in
+# the first ECO of run top-route-5 the nets whose wires went without a change of pins got none,
+# and 2,027 of them were left unrouted.
 foreach net $nets {
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
