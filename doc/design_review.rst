@@ -440,9 +440,13 @@ slots of the built design.
        FF) cannot be repaired inside their setup budget, and bank 4's read
        registers see 114 ps of clock slew.
      - moderate
-     - Not fixed yet: a distance limit on the tree's wires or a split of
-       those three nets, in the next slice build.
-     - runs/slice-route-4.rst (open in ``signoff/pending``).
+     - Fixed: buffers every 40 um on the tree's segments and one more buffer
+       level on every tree level that holds a net over 80 um
+       (``flow/common/clock_split.tcl``). Routed and signed off: clock slew
+       35.3 ps (pass), port skew 24.4 ps, hold at the input pin registers
+       -5.6 ps at FF (from -44.1 ps), setup -21.8 ps (from -29.9 ps); the
+       last two stay open for a slice ECO.
+     - runs/slice-cts-3.rst, runs/slice-route-5.rst.
    * - S22
      - To start the top before the slice was routed, the fourth routed top
        was placed and routed on the slice's views of its clock tree stage.
@@ -452,8 +456,50 @@ slots of the built design.
        1's north edge): probable shorts. Its clock insertion was also 75 ps
        over the routed slice's at SS.
      - serious
-     - Not fixed: the top must be built again on the routed slice's views,
-       as ``make signoff`` does. The sign-off command's macros check finds
-       the abstract's 10 differences; the command's LVS, which would judge
-       the overlaps, cannot run on the top here (S16).
-     - runs/top-route-4.rst (open in ``signoff/pending``).
+     - The fifth top was built from synthesis on the routed partitions'
+       views. The slice was routed again meanwhile and its abstract changed
+       by 48 nm (S25); the routed top was read back with the new abstract
+       and the 10 top nets that the change reaches were listed. The
+       sign-off command's LVS still cannot run on the top (S16).
+     - runs/top-route-5.rst.
+   * - S23
+     - The placer keeps a port's own buffer near the logic that it serves:
+       in the fourth top the ring station's output buffers stood 207 um
+       from the ``ring_out`` pins, and each BUFx4 drove that wire alone
+       (659 ps of slew at ``ring_out_data[6]``, limit 320 ps).
+     - moderate
+     - ``flow/cfs_top/port_feed.tcl`` in the ECO: a port net over 60 um
+       whose far end sees over 200 ps on the sign-off parasitics gets a
+       buffer every 60 um (23 nets, 56 buffers in the fifth top's first
+       ECO, whose slew misses fell to 5 pins at 352 ps). Its first form
+       moved the port to a new net and made 22 loops; fixed, and seen on
+       the fourth top's database with no net left with two drivers.
+     - runs/top-route-5.rst (the fixed form not yet run in an ECO).
+   * - S24
+     - In func mode the top times ``scan_in`` against the partitions' first
+       scan flops: the scan flops' SI setup check does not follow their SE
+       pin, so the 40% port budget plus about 190 ps of channel wire to the
+       encoder's ``scan_in`` pins left -72.3 ps (fourth top).
+     - minor
+     - Not fixed. A setup false path from ``scan_in`` in func mode, with
+       the bench driving random words on ``scan_in`` while ``scan_en`` is
+       low, was tried: sign-off then counts ``scan_in`` as an asynchronous
+       input with no crossing entry, so it was taken out again. The fix
+       left is a placement one: the top's ``scan_in`` pins beside the
+       encoder's, or the encoder's first scan flops beside its pins.
+     - runs/top-route-4.rst, runs/top-route-5.rst (open in
+       ``signoff/pending``).
+   * - S25
+     - A partition routed again can change its abstract: the slice of
+       slice-route-5 covers its layers up to 204.803 um, the one that the
+       fifth top was routed on up to 204.755 um, so the top's wires near
+       the slices' north edges may touch the new shapes.
+     - moderate
+     - ``abstract_refresh.tcl`` reads the routed top back from DEF with the
+       new LEFs and ``abstract_conflicts.py`` lists the top nets within
+       80 nm of the new parts of the obstructions (10 nets); the ECO routes
+       them again. The DEF round trip drops the global route's guides, and
+       the first ECO left 2,027 nets unrouted; ``eco.tcl`` now gives every
+       net whose wires it removes to the incremental global route (not yet
+       run).
+     - runs/top-route-5.rst.

@@ -308,6 +308,25 @@ that the stage did not produce the figure.
      - 
      - 
      - tree's long wires split (S21): hold at FF from -45.7 ps
+   * - `slice-route-5`_
+     - slice
+     - GDS, whole sign-off
+     - -21.8 (sign-off)
+     - 
+     - -5.6
+     - 0
+     - pass
+     - tree's long nets split (S21): clock slew 35.3 ps, port skew 24.4 ps
+   * - `top-route-5`_
+     - top
+     - GDS, sign-off without DRC and LVS, no ECO
+     - -46.0 (sign-off)
+     - -720
+     - -50.8
+     - 0
+     - not run
+     - on the routed partitions' views: macros pass (S22); first ECO not
+       adopted (2,027 nets left unrouted, 22 loops)
 
 .. _first-synthesis: first-synthesis.rst
 .. _encoder-place-1: encoder-place.rst
@@ -341,3 +360,5 @@ that the stage did not produce the figure.
 .. _encoder-eco-2: encoder-eco-2.rst
 .. _top-route-4: top-route-4.rst
 .. _slice-cts-3: slice-cts-3.rst
+.. _slice-route-5: slice-route-5.rst
+.. _top-route-5: top-route-5.rst

@@ -34,16 +34,16 @@ cfs_slice,bench_load_start_ns,2542
 cfs_slice,bench_max_group_spread,10
 cfs_slice,bench_steered40_points_per_1024,1022
 cfs_slice,bench_unsteered_points_per_1024,1024
-cfs_slice,cell_area_um2,16626.3
+cfs_slice,cell_area_um2,16575.9
 cfs_slice,core_area_um2,41137.5
 cfs_slice,die_area_um2,42018.4
 cfs_slice,excepted_endpoints,296
 cfs_slice,exceptions,10
-cfs_slice,hold_slack_ns,-0.044141
+cfs_slice,hold_slack_ns,-0.00559
 cfs_slice,max_delays_ns,10.943
 cfs_slice,period_ns,0.943
-cfs_slice,power_mw,46.2252
-cfs_slice,setup_slack_ns,-0.02989
+cfs_slice,power_mw,46.1958
+cfs_slice,setup_slack_ns,-0.021821
 cfs_slice,synth_cells,109450
 cfs_slice,timed_endpoints,68326
-cfs_slice,wire_length_um,769889
+cfs_slice,wire_length_um,767800

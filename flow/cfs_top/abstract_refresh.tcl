@@ -24,6 +24,11 @@ if {$::env(ABSTRACT_STEP) eq "write"} {
     puts "Abstract refresh: read $lef"
   }
   read_def $folder/eco_in.def
+  # DEF keeps no global connection rules: without them the fill added after the ECO stayed off
+  # the supply nets (1,304,224 supply pins at sign-off, run top-route-5).
+  add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+  global_connect
   set block [ord::get_db_block]
   puts "Abstract refresh: [llength [$block getInsts]] instances, [llength [$block getNets]] nets"
   write_db $folder/eco_in.odb
