@@ -175,6 +175,21 @@ check but ``drc`` and ``lvs``, while the slice's own sign-off ran beside it:
      - pass
      - pass
 
-The routing check (whose verdict on the 10 nets near the slices' new
-obstructions is the one that matters here) had not ended when this record was
-written.
+The routing check (43 minutes) found 11 markers, every one between a top net
+and a slice's obstruction at the slices' new edges (slice 1's north edge at
+y = 434 um, slice 3's at y = 12 um): metal spacing on M2 to M5 and two shorts
+on M2 and M3, on ``chan_feed_2052_net``, ``chan_feed_498_net``,
+``chan_feed_718_net``, ``chan_feed_75_net``, ``chan_feed_2677_net`` and
+``net27501``, all among the 10 nets that ``abstract_conflicts.py`` listed and
+that this database did not route again. So the list finds the nets that the
+changed abstract reaches, and the ECO's routing of them is needed.
+
+Verdict: SIGNOFF FAIL (18 passed; failed: macros, only for its stale pending
+row, grid, routing, power and ir, the last two unable to run; open: slack,
+clocks, electrical, levels, record; DRC and LVS not run).
+
+After it, ``flow/cfs_top/supply_connect.tcl`` tied the fill's supply pins on
+the finished database (0 left on no net; the layout and GDS are unchanged),
+and ``signoff run signoff/cfs_top.toml --only grid,power,ir --out
+build/signoff/top_supply`` judged it again (figures below, where the run
+ended before this record was committed).
