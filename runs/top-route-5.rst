@@ -191,5 +191,7 @@ clocks, electrical, levels, record; DRC and LVS not run).
 After it, ``flow/cfs_top/supply_connect.tcl`` tied the fill's supply pins on
 the finished database (0 left on no net; the layout and GDS are unchanged),
 and ``signoff run signoff/cfs_top.toml --only grid,power,ir --out
-build/signoff/top_supply`` judged it again (figures below, where the run
-ended before this record was committed).
+build/signoff/top_supply`` judged it again: SIGNOFF PARTIAL with all three
+passing: grid (0 supply pins on no net), power 209.4 mW (typical corner,
+workload, 100% of 46,314 pins annotated) and static drop 1.96% VDD and 1.85%
+VSS (limit 2.25%), at slice 0.
