@@ -99,5 +99,10 @@ the top's sign-off: every check passed as in the first run but ``routing``,
 whose rule check lost a tile to the kernel (``openroad exited with -9``),
 so it ended SIGNOFF FAIL (24 passed; failed: routing; open: size, slack).
 The first run's routing check had passed (0 violations) on the same
-database. A whole run of the slice on its own is still owed; the figures of
-``runs/signoff.csv`` are those of these runs.
+database.
+
+A fourth whole run, with nothing else running on the machine
+(``signoff run signoff/cfs_slice.toml -j 10 --record``, 25 minutes), ended
+SIGNOFF OPEN: 25 checks pass (routing, DRC, LVS, clocks, IR, power, rtl,
+equiv, gatesim, mutants among them) and only ``size`` and ``slack`` stay
+open, with the figures above. ``runs/signoff.csv`` holds this run's figures.
