@@ -61,14 +61,20 @@ ci-early: ci-slice-place ci-encoder-place
 # on every level, then the project's own checks. It takes hours and runs outside CI.
 .PHONY: signoff layout signoff-runs own-checks handoff
 
-# The encoder's last misses are mended by a timing ECO on its routed database, which reads the
-# parasitics that sign-off extracts.
+# The partitions' and the top's last misses are mended by timing ECOs on their routed databases,
+# which read the parasitics that sign-off extracts.
 layout:
 	$(MAKE) --no-print-directory -j2 finish-slice finish-encoder
+	signoff run signoff/cfs_slice.toml --only parasitics --out build/signoff/eco/cfs_slice
+	$(MAKE) --no-print-directory -f flow/Makefile.partitions eco-slice ECO_SIGNOFF_DIR=build/signoff/eco \
+		ECO_HOLD_MARGIN=10
 	signoff run signoff/cfs_encoder.toml --only parasitics --out build/signoff/eco/cfs_encoder
 	$(MAKE) --no-print-directory -f flow/Makefile.partitions eco-encoder ECO_SIGNOFF_DIR=build/signoff/eco
 	$(MAKE) --no-print-directory -f flow/Makefile.top views
 	$(MAKE) --no-print-directory -f flow/Makefile.top finish-top
+	signoff run signoff/cfs_top.toml --only parasitics --out build/signoff/eco/cfs_top
+	$(MAKE) --no-print-directory -f flow/Makefile.top eco-top ECO_SIGNOFF_DIR=build/signoff/eco \
+		ECO_HOLD_MARGIN=10 ECO_REPAIR_DESIGN=1
 
 signoff-runs:
 	signoff run signoff/cfs_slice.toml -j 4

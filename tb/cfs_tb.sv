@@ -168,6 +168,7 @@ module cfs_tb;
     // With scan_en low every scan flop takes its functional input, so no output may depend on
     // scan_in: it takes a new random word at each falling edge of its chain's clock, and every
     // check below still holds, on the RTL and, through sign-off's gatesim, on the netlists.
+    // The top's func.sdc times scan_in[7:0] with one extra cycle of setup on this ground.
 
     always @(negedge clk)
         if (!scan_en)

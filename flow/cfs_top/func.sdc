@@ -71,6 +71,15 @@ set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core -max [expr {0.40 * $core_period}] $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
+# In this mode scan_en is 0, so every flop that scan_in reaches takes its D input and scan_in
+# changes no state: its setup is checked one period later, and its hold as it is. The input stays
+# clocked (a false path would make it an unbounded crossing). The bench drives random words on
+# scan_in while scan_en is low and checks every output against the reference model
+# (tb/cfs_tb.sv); shift.sdc times these paths at the shift clock. Before this, the encoder's first
+# scan flops missed setup by 38 ps from scan_in[6] at the slow corner, and by 123 ps once the
+# encoder's clock was brought to the top's registers (runs/top-route-5.rst, review row S24).
+set_multicycle_path -setup 2 -from $core_scan_in
+set_multicycle_path -hold 1 -from $core_scan_in
 set_output_delay {*}$core -max [expr {0.40 * $core_period}] $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$ring -max [expr {0.40 * $ring_period}] [get_ports {scan_in[8]}]

@@ -23,6 +23,19 @@ proc eco_parasitics {} {
 }
 eco_parasitics
 
+# Read the level's constraints again where ECO_SDC names them
+# The routed database's SDC was written when it was routed; a constraint changed since then (the
+# top's scan_in multicycle, runs/top-eco-2.rst) is read here, with the port budgets counted from
+# the clock arrivals on the sign-off parasitics. The parasitics are read again after it, since
+# set_load is timed wrongly until then.
+if {[env_var_exists_and_non_empty ECO_SDC]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(ECO_SDC)
+  set_propagated_clock [all_clocks]
+  eco_parasitics
+  puts "ECO: constraints read again from $::env(ECO_SDC)"
+}
+
 proc eco_report {label} {
   puts "ECO $label: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
     TNS [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps,\
@@ -72,6 +85,67 @@ if {[env_var_equals ECO_PARTITION_BALANCE 1]} {
   set partition_clock_feed::target_all 1
   partition_clock_feed::balance
   eco_report "after the partition clock balance"
+}
+
+# Buffer far register clock pins where ECO_CLOCK_SINK_UM is set (the top): a flop or latch whose clock
+# driver stands farther away than that many um (Manhattan) gets a buffer of the driver's kind at
+# the midpoint. The fifth top's u_registers.ring_in_ready stood 204 um from the wire buffer that
+# repair_design had put on the ring clock's trunk, and read 317 ps of clock slew at TT against
+# 60 ps (runs/top-route-5.rst); no other register stood over 80 um from its clock driver.
+if {[env_var_exists_and_non_empty ECO_CLOCK_SINK_UM]} {
+  set limit [expr {round($::env(ECO_CLOCK_SINK_UM) * [$block getDbUnitsPerMicron])}]
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] ok dx dy
+    foreach iterm [$net getITerms] {
+      set sink [[$iterm getInst] getMaster]
+      # Flops and latches only: partitions and clock gates are balanced with the tree
+      if {$iterm eq $driver || ![$sink isSequential] || [$sink getType] ne "CORE" || \
+          [string match {ICG*} [$sink getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok x y
+      if {abs($x - $dx) + abs($y - $dy) <= $limit} {
+        continue
+      }
+      set master [[$driver getInst] getMaster]
+      if {![string match {BUFx*} [$master getName]]} {
+        set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+      }
+      set name "eco_clock_sink_$added"
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation [expr {($x + $dx) / 2}] [expr {($y + $dy) / 2}]
+      $buffer setPlacementStatus PLACED
+      set own [odb::dbNet_create $block ${name}_net]
+      $own setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      $iterm disconnect
+      $iterm connect $own
+      [$buffer findITerm Y] connect $own
+      puts [format "ECO clock sink: %s/%s stood %.1f um from %s, %s added at the midpoint" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [expr {(abs($x - $dx) + abs($y - $dy)) / double([$block getDbUnitsPerMicron])}] \
+        [[$driver getInst] getName] $name]
+      incr added
+    }
+  }
+  puts "ECO clock sink: $added buffers for register clock pins over $::env(ECO_CLOCK_SINK_UM) um from their drivers"
+  if {$added} {
+    global_connect
+    eco_parasitics
+  }
 }
 
 # Chain buffers along long port nets where ECO_PORT_FEED = 1 (the top; see port_feed.tcl)
