@@ -325,13 +325,15 @@ EOF
     # Build the bench
     # Yosys names most cells and nets with a leading underscore, and Verilator leaves those out of
     # the trace unless --trace-underscore is given. The C++ is compiled unoptimized, which halves
-    # the build time.
+    # the build time. Verilator 5.046's gate pass is turned off: with tracing on the top's netlist
+    # it leaves a reference to the bench clock outside any function, and the build stops with an
+    # internal error in V3Localize. Without the pass the model runs slower and traces the same values.
     local started=$SECONDS
     say "power $level: building the bench on the netlist"
     # shellcheck disable=SC2086
-    if ! timeout "$timeout_s" verilator --binary --timing -j 2 --trace-saif --trace-underscore --timescale 1ns/1ps \
-        -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-        --top-module cfs_tb -Mdir "$dir/obj" $sources >"$dir/build.log" 2>&1; then
+    if ! timeout "$timeout_s" verilator --binary --timing -j 2 --trace-saif --trace-underscore -fno-gate \
+        --timescale 1ns/1ps -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+        -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --top-module cfs_tb -Mdir "$dir/obj" $sources >"$dir/build.log" 2>&1; then
         say "power $level: ERROR the bench does not build, see $dir/build.log"
         grep -m 5 '%Error' "$dir/build.log" | sed 's/^/    /'
         return 2
@@ -521,19 +523,97 @@ EOF
         fi
     done
 
-    # Power of each window
+    # Macro models of the level
     local macro_libs="" views=${TARGETS_VIEWS_DIR:-build/flow/cfs_top/views}
     case $level in
         cfs_slice) macro_libs="$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib $FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" ;;
         cfs_encoder) macro_libs="$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" ;;
         cfs_top) macro_libs="$views/cfs_slice_tt.lib $views/cfs_encoder_tt.lib" ;;
     esac
-    local code
+
+    # Macro models without their clock-to-output arcs
+    # The power engine carries activity through no such arc, so the cells that only macros feed
+    # would keep none of the trace's activity. targets.tcl puts back the slews that the arcs gave.
+    local lib plain_libs="" code
+    mkdir -p "$dir/macros"
+    for lib in $macro_libs; do
+        plain_libs+=" $dir/macros/$(basename "${lib%.gz}")"
+    done
+    # shellcheck disable=SC2086
+    if ! python3 - "$level" "$dir/macros" $macro_libs <<'EOF'
+import gzip
+import os
+import re
+import sys
+
+level, folder, sources = sys.argv[1], sys.argv[2], sys.argv[3:]
+start = re.compile(r"\btiming\s*\(\s*\)\s*\{")
+kind = re.compile(r"\btiming_type\s*:\s*\"?(\w+)\"?\s*;")
+for source in sources:
+    try:
+        with (gzip.open if source.endswith(".gz") else open)(source, "rt") as stream:
+            text = stream.read()
+    except OSError as error:
+        sys.exit(f"cannot read {source}: {error}")
+
+    # Drop each timing group of a rising_edge or falling_edge arc
+    parts = []
+    position = 0
+    dropped = 0
+    for match in start.finditer(text):
+        if match.start() < position:
+            continue
+        depth = 0
+        for end in range(match.end() - 1, len(text)):
+            depth += {"{": 1, "}": -1}.get(text[end], 0)
+            if depth == 0:
+                break
+        else:
+            sys.exit(f"{source}: the timing group at offset {match.start()} does not close")
+        found = kind.search(text, match.end(), end)
+        if found and found.group(1) in ("rising_edge", "falling_edge"):
+            parts.append(text[position:match.start()])
+            position = end + 1
+            dropped += 1
+    parts.append(text[position:])
+    result = "".join(parts)
+    left = [found for found in kind.findall(result) if found in ("rising_edge", "falling_edge")]
+    if left or result.count("{") != result.count("}"):
+        sys.exit(f"{source}: {len(left)} clock-to-output arcs are left after {dropped} were dropped")
+    target = os.path.join(folder, os.path.basename(source.removesuffix(".gz")))
+    with open(target, "w") as stream:
+        stream.write(result)
+    print(f"targets: power {level}: {os.path.basename(source)} read with its {dropped} clock-to-output arcs"
+          " left out")
+EOF
+    then
+        say "power $level: ERROR cannot write the macro models without clock-to-output arcs"
+        return 2
+    fi
+
+    # Slews with the full macro models
+    started=$SECONDS
+    TARGETS_STAGE=slews TARGETS_POWER_LEVEL=$level TARGETS_POWER_ODB=$database TARGETS_POWER_SOURCE=$odb \
+        TARGETS_POWER_SPEF=$parasitics TARGETS_POWER_SPEF_SOURCE=$spef TARGETS_POWER_SDC=$sdc \
+        TARGETS_POWER_SCOPE=${scope//./\/} TARGETS_POWER_MACRO_LIBS=$macro_libs \
+        TARGETS_POWER_SLEWS=$dir/slews.txt \
+        timeout "$timeout_s" openroad -no_init -exit -threads 2 scripts/targets.tcl >"$dir/slews.log" 2>&1
+    code=$?
+    grep '^targets: ' "$dir/slews.log" | grep -v 'all passed$'
+    if [ $code -ne 0 ] || [ ! -s "$dir/slews.txt" ]; then
+        say "power $level: ERROR the slews of the full macro models were not recorded (code $code)," \
+            "see $dir/slews.log"
+        return 2
+    fi
+    say "power $level: slews of the full macro models recorded in $((SECONDS - started)) s"
+
+    # Power of each window
     for window in idle load; do
         started=$SECONDS
         TARGETS_STAGE=power TARGETS_POWER_LEVEL=$level TARGETS_POWER_ODB=$database TARGETS_POWER_SOURCE=$odb \
             TARGETS_POWER_SPEF=$parasitics TARGETS_POWER_SPEF_SOURCE=$spef TARGETS_POWER_SDC=$sdc \
-            TARGETS_POWER_SCOPE=${scope//./\/} TARGETS_POWER_MACRO_LIBS=$macro_libs \
+            TARGETS_POWER_SCOPE=${scope//./\/} TARGETS_POWER_MACRO_LIBS="${plain_libs# }" \
+            TARGETS_POWER_SLEWS=$dir/slews.txt \
             TARGETS_POWER_WINDOW=$window TARGETS_POWER_ACTIVITY=$dir/$window.saif \
             timeout "$timeout_s" openroad -no_init -exit -threads 2 scripts/targets.tcl >"$dir/power_$window.log" 2>&1
         code=$?

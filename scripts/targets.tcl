@@ -343,12 +343,13 @@ left out, at most $limit%"
   finish
 }
 
-if {$stage ne "power"} {
+if {$stage ni {power slews}} {
   error_out settings "unknown stage '$stage'"
   finish
 }
 
 # Standard-cell power of one level in each window
+# The slews stage reads the full macro models and records the slews that the power stage must see.
 set level [setting TARGETS_POWER_LEVEL ""]
 set odb [setting TARGETS_POWER_ODB ""]
 set database [setting TARGETS_POWER_SOURCE $odb]
@@ -357,8 +358,13 @@ set spef [setting TARGETS_POWER_SPEF ""]
 set scope [setting TARGETS_POWER_SCOPE ""]
 set window [setting TARGETS_POWER_WINDOW ""]
 set activity [setting TARGETS_POWER_ACTIVITY ""]
+set slews_file [setting TARGETS_POWER_SLEWS ""]
 set coverage_min [number_setting TARGETS_POWER_COVERAGE 90]
-foreach name {level odb sdc spef scope window activity} {
+set required {level odb sdc spef scope slews_file}
+if {$stage eq "power"} {
+  lappend required window activity
+}
+foreach name $required {
   if {[set $name] eq ""} {
     error_out "power" "TARGETS_POWER_[string toupper $name] is not set"
   }
@@ -366,7 +372,11 @@ foreach name {level odb sdc spef scope window activity} {
 if {$errors} {
   finish
 }
-foreach path [list $odb $sdc $activity] {
+set inputs [list $odb $sdc]
+if {$stage eq "power"} {
+  lappend inputs $activity $slews_file
+}
+foreach path $inputs {
   if {![file exists $path]} {
     error_out "power $level" "no file $path"
   }
@@ -429,7 +439,7 @@ foreach net [$block getNets] {
     incr routed
   }
 }
-set stage [expr {$routed ? "routed" : "placed"}]
+set state [expr {$routed ? "routed" : "placed"}]
 
 if {$spef eq "estimate"} {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -443,7 +453,7 @@ set contents [list "$cells standard cells" "$routed routed nets"]
 foreach {name number} $macro_masters {
   lappend contents "$number $name"
 }
-say "power $level: $stage database [file tail $database] ([join $contents {, }]), $parasitics"
+say "power $level: $state database [file tail $database] ([join $contents {, }]), $parasitics"
 
 # Leaf instances as timing sees them
 set standard_pins {}
@@ -513,6 +523,87 @@ if {$tree_cells} {
   set_assigned_transition $leaf_slew $clock_pins
   set clock_note "no clock tree, $leaf_slew ps assumed at the [llength $clock_pins] clock-network pins"
 }
+
+proc pin_slews {pin} {
+  return [lmap name {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {get_property $pin $name}]
+}
+
+# Pins on the nets that the macros drive
+set held {}
+foreach inst $macros {
+  foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach member [get_pins -of_objects $net] {
+      dict set held [get_full_name $member] $member
+    }
+  }
+}
+
+# Record the slews of the full macro models
+if {$stage eq "slews"} {
+  set stream [open $slews_file w]
+  set written 0
+  foreach pin [concat [dict values $held] $standard_pins] {
+    puts $stream [list [get_full_name $pin] {*}[pin_slews $pin]]
+    incr written
+  }
+  close $stream
+  say "power $level: slews of $written pins written to $slews_file, [dict size $held] of them on nets that macros drive"
+  finish
+}
+
+# Macro outputs as sources of activity
+# The power engine's activity search does not cross a clock-to-output arc, so the trace's activity
+# never reaches a cell that only macros feed, and such a cell is left at zero activity. The macros
+# are read here without those arcs, which makes their outputs sources that take the trace's
+# activity, and the slews that the arcs gave are put back on every pin of the nets they drive.
+set recorded {}
+set stream [open $slews_file]
+while {[gets $stream line] >= 0} {
+  if {[catch {llength $line} fields] || $fields != 5} {
+    error_out "power $level" "cannot read the slew line '$line' in $slews_file"
+    finish
+  }
+  dict set recorded [lindex $line 0] [lrange $line 1 end]
+}
+close $stream
+dict for {name pin} $held {
+  if {![dict exists $recorded $name]} {
+    error_out "power $level" "$slews_file gives no slew for $name"
+    finish
+  }
+  foreach value [dict get $recorded $name] flags {{-rise -max} {-fall -max} {-rise -min} {-fall -min}} {
+    set_assigned_transition {*}$flags $value $pin
+  }
+}
+
+# Every standard-cell pin keeps the slews of the full models
+set moved 0
+set example ""
+foreach pin $standard_pins {
+  set name [get_full_name $pin]
+  if {![dict exists $recorded $name]} {
+    error_out "power $level" "$slews_file gives no slew for $name"
+    finish
+  }
+  foreach now [pin_slews $pin] before [dict get $recorded $name] {
+    if {![string is double -strict $now] || abs($now - $before) > 1e-3} {
+      incr moved
+      set example "$name ($before ps, now $now ps)"
+      break
+    }
+  }
+}
+if {$moved} {
+  error_out "power $level" "$moved standard-cell pins lost the slews of the full macro models, $example among them"
+  finish
+}
+say "power $level: [llength $macros] macros read without clock-to-output arcs, slews held on [dict size $held] pins\
+of their output nets, all [llength $standard_pins] standard-cell pin slews as with the full models"
+
 set slews {}
 foreach pin $standard_pins {
   dict set slews $pin [get_property $pin slew_max]
@@ -560,8 +651,7 @@ if {![dict exists $reported saif] || ![dict exists $reported unannotated]} {
 
 # Coverage of the standard-cell pins
 # A pin on the free-running clock takes its activity from the clock definition, which is exact,
-# so it counts as covered. The flop inputs fed by an SRAM show an unknown origin, and they count
-# as not covered.
+# so it counts as covered.
 set origins [pins_by_origin $standard_pins]
 set others [pins_by_origin $other_pins]
 if {[count $origins propagated] + [count $others propagated] != [dict get $reported unannotated]} {
@@ -610,5 +700,5 @@ if {![string is double -strict $cells_mw] || $cells_mw <= 0} {
 say [format "power %s: %s window, standard cells %.4f mW, macros %.4f mW left out" \
   $level $window $cells_mw [expr {1e3 * $macro_total}]]
 puts [format "figure %s %s %.6f" $level $window $cells_mw]
-puts "basis $level $stage [file tail $database], $parasitics, $clock_note"
+puts "basis $level $state [file tail $database], $parasitics, $clock_note"
 finish
