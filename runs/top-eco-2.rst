@@ -1,0 +1,95 @@
+Second ECO of the fifth top
+===========================
+
+The fifth top (runs/top-route-5.rst) was routed on the views of slice-route-4
+and encoder-eco-2, and its tree was balanced to those views' insertion
+delays. On the sign-off parasitics the encoder's registers stood 85 ps and
+the slices' 21 to 32 ps after the top's port registers, which gave hold
+misses of up to -50.8 ps at the encoder's sample inputs. Its first ECO was not
+adopted (2,027 nets left unrouted, 22 loops). This ECO runs the fixed scripts
+on the same database:
+
+``make -f flow/Makefile.top eco-top ECO_SIGNOFF_DIR=build/signoff/eco
+ECO_HOLD_MARGIN=10 ECO_REPAIR_DESIGN=1 ECO_ABSTRACT_OLD="build/flow/views_r4/cfs_slice.lef
+build/flow/cfs_top/views/cfs_encoder.lef" TOP_CORES=10``
+
+with the parasitics that ``signoff run signoff/cfs_top.toml --only
+parasitics`` extracted from the routed top.
+
+Changes since the first ECO
+---------------------------
+
+- ``scan_in`` in func mode. Balancing the encoder takes 85 ps from the setup
+  of the scan link ``scan_in[6]`` to the encoder's first scan flop, which
+  already missed by 37.9 ps, so the first ECO ended at -122.7 ps. In func
+  mode ``scan_en`` is 0 and no flop takes its SI input, so ``func.sdc`` now
+  checks the setup of paths from ``scan_in[7:0]`` one period later and keeps
+  their hold check (review row S24). The bench drives random words on
+  ``scan_in`` while ``scan_en`` is low and checks every output against the
+  model. A sign-off run of ``crossings``, ``exceptions``, ``constrained``,
+  ``sdc`` and ``slack`` on the routed top with this SDC passed the first
+  four (``build/signoff/probe_mcp``), so the input stays synchronous, unlike
+  with the false path tried in top-route-5.
+- ``eco.tcl`` reads the level's constraints again (``ECO_SDC``), since the
+  routed database's SDC predates the change above.
+- ``eco.tcl`` puts a buffer halfway between a flop and a clock driver more
+  than 100 um away (``ECO_CLOCK_SINK_UM``): one flop,
+  ``u_registers.ring_in_ready``, 204.5 um from ``wire28346`` (317 ps of clock
+  slew at TT on top-route-5).
+- The fixes of top-route-5: the port feeds keep each port on its own net,
+  and every net whose wires are removed is given to the incremental global
+  route.
+
+A first try with the partition balance off (keeping the encoder late, so
+that ``scan_in`` kept its setup) was stopped during its detailed route: its
+hold repair could not go below -22.1 ps at ``smp_data[106]`` (254 buffers),
+since each buffer at FF costs about twice as much setup at SS.
+
+The ECO
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS (TNS)
+     - Hold WNS
+   * - Routed top, constraints read again
+     - -46.0 ps (-660.5 ps)
+     - -50.8 ps
+   * - Partition balance: delay buffers taken out above every partition, 3
+       added above the encoder; encoder -11.1 ps, slices -9.2 to +2.1 ps from
+       the port registers' mean (994.1 ps at SS)
+     - -63.7 ps (-795.0 ps)
+     - -26.6 ps
+   * - Clock sink buffer (1), port feeds (23 nets, 56 buffers), slew repair
+       (64 buffers)
+     - -63.7 ps
+     - -26.6 ps
+   * - Setup repair (108 cells resized), hold repair (63 buffers)
+     - +5.1 ps (0)
+     - +10.0 ps (with the 10 ps margin)
+
+The flow's estimates here use the sign-off command's extracted parasitics for
+unchanged nets. 2,426 nets were routed again, the 10 that the slice's new
+abstract reaches among them (``abstract_conflicts.py``). Detailed routing
+went 4,693, 176, 168, 166 (14 iterations), 105, 96 ... 23, 31, 11 and ended
+after 52 iterations and 47 minutes at 10 threads (35.8 GB) with 11 markers,
+as in the first ECO and at the same places: three shorts and end-of-line and
+cut spacing markers between channel-feed nets in the south edge channel at x
+= 348 to 389 um, y = 6 to 8 um, and one short on M2 in the middle channel.
+Every net in them had been routed by the fifth top's own detailed route and
+came through the DEF round trip without guides, so the router could not move
+them.
+
+Routing repair
+--------------
+
+``flow/common/route_fix.tcl`` (new, ``make -f flow/Makefile.top
+route-fix-top``, now also the last step of ``eco-top``) reads the router's
+markers, gives every net with a wire segment, via or pin within 1 um of one
+(173 nets) to the incremental global route and routes them again.
+Its detailed route went 129, 127, 124 (14 iterations), 17, 16, 6, 1 and then 0
+violations, after 38 iterations and about 45 minutes at 10 threads (36.5 GB).
+So the markers came from nets that the router could not move, and a margin of
+1 um around them was enough room.
