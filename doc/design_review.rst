@@ -481,14 +481,16 @@ slots of the built design.
        pin, so the 40% port budget plus about 190 ps of channel wire to the
        encoder's ``scan_in`` pins left -72.3 ps (fourth top).
      - minor
-     - Not fixed. A setup false path from ``scan_in`` in func mode, with
-       the bench driving random words on ``scan_in`` while ``scan_en`` is
-       low, was tried: sign-off then counts ``scan_in`` as an asynchronous
-       input with no crossing entry, so it was taken out again. The fix
-       left is a placement one: the top's ``scan_in`` pins beside the
-       encoder's, or the encoder's first scan flops beside its pins.
-     - runs/top-route-4.rst, runs/top-route-5.rst (open in
-       ``signoff/pending``).
+     - Fixed in the constraints. A setup false path from ``scan_in`` in
+       func mode was tried first: sign-off then counts ``scan_in`` as an
+       asynchronous input with no crossing entry. ``func.sdc`` now checks
+       setup from ``scan_in[7:0]`` one period later and keeps the hold
+       check, since with ``scan_en`` at 0 no flop takes its SI input; the
+       bench drives random words on ``scan_in`` while ``scan_en`` is low and
+       checks every output against the model. Crossings, exceptions and
+       constraint checks pass with it, and the encoder's clock could then be
+       brought to the top's registers in the second ECO.
+     - runs/top-route-4.rst, runs/top-route-5.rst, runs/top-eco-2.rst.
    * - S25
      - A partition routed again can change its abstract: the slice of
        slice-route-5 covers its layers up to 204.803 um, the one that the
@@ -500,6 +502,9 @@ slots of the built design.
        80 nm of the new parts of the obstructions (10 nets); the ECO routes
        them again. The DEF round trip drops the global route's guides, and
        the first ECO left 2,027 nets unrouted; ``eco.tcl`` now gives every
-       net whose wires it removes to the incremental global route (not yet
-       run).
-     - runs/top-route-5.rst.
+       net whose wires it removes to the incremental global route. The
+       second ECO routed all 2,426 such nets, with 11 markers left between
+       channel-feed nets that came through the round trip without guides;
+       ``route_fix.tcl`` routed the 173 nets within 1 um of them again, to
+       0 markers.
+     - runs/top-route-5.rst, runs/top-eco-2.rst.

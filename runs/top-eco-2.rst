@@ -90,6 +90,25 @@ route-fix-top``, now also the last step of ``eco-top``) reads the router's
 markers, gives every net with a wire segment, via or pin within 1 um of one
 (173 nets) to the incremental global route and routes them again.
 Its detailed route went 129, 127, 124 (14 iterations), 17, 16, 6, 1 and then 0
-violations, after 38 iterations and about 45 minutes at 10 threads (36.5 GB).
+violations, after 38 iterations and 46 minutes at 10 threads (37.9 GB at its peak).
 So the markers came from nets that the router could not move, and a margin of
 1 um around them was enough room.
+
+Nets left unrouted
+------------------
+
+The sign-off run on the finished result (every check but DRC and LVS) was
+stopped after its first results: ``parasitics`` failed, with 2,226 of 19,349
+nets without parasitics (``req_data[100]``, ``_0011_`` ...). A count on the
+databases found 2,055 nets without wires after the ECO and 2,226 after the
+repair, none of them with guides: only the 377 nets whose pins had changed
+got guides from the incremental global route. Taking one pin off and putting
+it back, the first ECO's fix, marks no net for it. So the ECO and this repair
+removed the wires of every net they touched, and the detailed router routed
+only the guided ones; it reports no marker for a net it does not route.
+
+``route_fix.tcl`` now also takes every net without wires, runs a full global
+route and keeps its guides on the nets to route only; every other net keeps
+its wires and no guides, so the router takes it as it stands. ``eco.tcl``
+does the same after its incremental global route. The repair was run again on
+the repaired database (``ROUTE_FIX_REPORT`` naming its own empty report).

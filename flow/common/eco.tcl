@@ -259,6 +259,28 @@ foreach net $nets {
 puts "ECO: [dict size $touched] nets to route again"
 global_route -end_incremental
 
+# Guide every net without wires
+# The incremental global route guides only nets whose pins changed: in the second ECO of the fifth
+# top 2,055 nets kept no guides and were left unrouted (runs/top-eco-2.rst). A full global route
+# guides them, and only nets without wires keep its guides, so that the detailed router takes
+# every other net as it stands.
+set open [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" && \
+      [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    dict set open [$net getName] 1
+  }
+}
+global_route
+set cleared 0
+foreach net [$block getNets] {
+  if {![dict exists $open [$net getName]] && [llength [$net getGuides]]} {
+    $net clearGuides
+    incr cleared
+  }
+}
+puts "ECO: [dict size $open] nets without wires keep guides, [expr {$cleared}] others have theirs taken off"
+
 # Route the changes and fill
 set drt_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {

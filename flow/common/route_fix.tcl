@@ -1,9 +1,11 @@
-# Routing repair at the router's markers
+# Routing repair after an ECO
 
-# The ECO's detailed route can end with markers between nets that it did not route again: a
-# database read back from DEF has no guides, so the router keeps such nets' wires as they are.
-# Every net with a wire or pin near a marker is routed again here, with guides from the
-# incremental global route, and the database is written back in place.
+# A database read back from DEF has no guides, and the incremental global route gives guides only
+# to nets whose pins changed: the second ECO of the fifth top left 2,055 nets whose wires it had
+# removed without any (runs/top-eco-2.rst), and the detailed router left them unrouted and kept
+# every unguided net's wires as they were. This step routes again every net with no wire and every
+# net with a wire or pin near one of the router's markers, from a full global route whose guides
+# are kept on those nets only.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
@@ -27,10 +29,6 @@ foreach line [split [read $stream] "\n"] {
 }
 close $stream
 puts "Route fix: [llength $boxes] markers in $report"
-if {![llength $boxes]} {
-  puts "Route fix: nothing to repair"
-  exit
-}
 
 proc near_marker {x0 y0 x1 y1} {
   foreach box $::boxes {
@@ -93,23 +91,58 @@ foreach net [$block getNets] {
 }
 puts "Route fix: [llength $nets] nets within $::env(ROUTE_FIX_MARGIN_UM) um of a marker"
 
-# Route them again
-# One pin of each net is taken off and put back, so that the incremental global route gives it
-# guides, as in eco.tcl.
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-foreach net $nets {
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
+# Add the nets without wires
+set open 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} {
+    continue
   }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  lappend nets $net
+  incr open
+}
+puts "Route fix: $open nets without wires"
+if {![llength $nets]} {
+  puts "Route fix: nothing to route"
+  exit
+}
+
+# Route them again
+# Only these nets keep guides, so that the detailed router takes every other net as it stands.
+foreach net $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental
+source $::env(FASTROUTE_TCL)
+global_route -congestion_report_file $::env(REPORTS_DIR)/route_fix_congestion.rpt
+set chosen [dict create]
+foreach net $nets {
+  dict set chosen [$net getName] 1
+}
+set cleared 0
+foreach net [$block getNets] {
+  if {![dict exists $chosen [$net getName]] && [llength [$net getGuides]]} {
+    $net clearGuides
+    incr cleared
+  }
+}
+puts "Route fix: [llength $nets] nets to route, guides taken off $cleared others"
 detailed_route -output_drc $::env(REPORTS_DIR)/route_fix_drc.rpt -verbose 1
+
+# Count what is left
+set left 0
+foreach net $nets {
+  if {[$net getWire] eq "NULL"} {
+    incr left
+  }
+}
+puts "Route fix: $left of [llength $nets] nets still without wires"
+if {$left} {
+  utl::error FLW 982 "$left nets are left unrouted"
+}
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
