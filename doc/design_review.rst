@@ -473,8 +473,10 @@ slots of the built design.
        buffer every 60 um (23 nets, 56 buffers in the fifth top's first
        ECO, whose slew misses fell to 5 pins at 352 ps). Its first form
        moved the port to a new net and made 22 loops; fixed, and seen on
-       the fourth top's database with no net left with two drivers.
-     - runs/top-route-5.rst (the fixed form not yet run in an ECO).
+       the fourth top's database with no net left with two drivers. In the
+       second ECO (23 nets, 56 buffers) the ring outputs pass; 5 pins of
+       middle-channel wire buffers stay over, at 352.6 ps at most.
+     - runs/top-route-5.rst, runs/top-eco-2.rst.
    * - S24
      - In func mode the top times ``scan_in`` against the partitions' first
        scan flops: the scan flops' SI setup check does not follow their SE

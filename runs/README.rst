@@ -327,6 +327,16 @@ that the stage did not produce the figure.
      - not run
      - on the routed partitions' views: macros pass (S22); first ECO not
        adopted (2,027 nets left unrouted, 22 loops)
+   * - `top-eco-2`_
+     - top
+     - ECO, routing repair, GDS, sign-off without DRC and LVS, flat timing
+     - -10.3 (sign-off)
+     - -26.8
+     - +6.9
+     - 0
+     - not run
+     - partitions' clocks balanced, scan_in multicycle in func (S24), ring
+       outputs fed (S23); every net routed again after the ECO
 
 .. _first-synthesis: first-synthesis.rst
 .. _encoder-place-1: encoder-place.rst
@@ -362,3 +372,4 @@ that the stage did not produce the figure.
 .. _slice-cts-3: slice-cts-3.rst
 .. _slice-route-5: slice-route-5.rst
 .. _top-route-5: top-route-5.rst
+.. _top-eco-2: top-eco-2.rst

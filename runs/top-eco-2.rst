@@ -112,3 +112,104 @@ route and keeps its guides on the nets to route only; every other net keeps
 its wires and no guides, so the router takes it as it stands. ``eco.tcl``
 does the same after its incremental global route. The repair was run again on
 the repaired database (``ROUTE_FIX_REPORT`` naming its own empty report).
+
+Its detailed route went 8,949, 315, 262, 144, 138 (11 iterations), 33, 27,
+26, 37, 32, 21, 10 and then 0 violations, after 50 iterations and 52 minutes
+at 10 threads (38.2 GB at its peak); every one of the 2,226 nets was routed
+(``Route fix: 0 of 2226 nets still without wires``). The flow's finish and
+GDS steps then took 17 minutes.
+
+Sign-off
+--------
+
+``signoff run signoff/cfs_top.toml -j 8 --only`` every check but ``drc`` and
+``lvs`` (30 minutes, the routing check the longest):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - top-route-5 (no ECO)
+     - This run
+   * - Setup, func, SS
+     - -46.0 ps, 60 endpoints; ``scan_in[6]`` to the encoder -37.9 ps
+     - -6.5 ps, 4 endpoints (``u_request.rq_steps[67]`` to
+       ``u_slice2/rq_steps[3]``); output setup -10.3 ps, 3 endpoints
+       (``out_data[161]``)
+   * - Hold SS / TT / FF, both modes
+     - -48.3 / -50.8 / -47.4 ps
+     - +12.6 / +16.4 / +6.9 ps
+   * - Clock slew at TT
+     - 317.4 ps at one pin
+     - 32.6 ps at most
+   * - Port skew
+     - pass
+     - 47.32 ps at FF against 47.15 ps, one register
+       (``u_gather.slice_part[3].gather_data[11]``)
+   * - Slew at SS
+     - 764 ps at ``ring_out_data[1]``, 20 pins
+     - 352.6 ps at ``wire27997/A``, 5 pins (middle-channel wire buffers; the
+       ring outputs pass)
+   * - routing
+     - 11 markers at the slices' new edges
+     - pass (the pending row is now stale and removed)
+   * - grid, power, ir
+     - grid failed (fill off the supplies); power and ir could not run
+     - pass: power 209.4 mW (typical, workload, 100% of 46,690 pins
+       annotated), static drop 1.96% VDD and 1.85% VSS
+   * - structure, equiv, rtl, crossings, parasitics, gatesim, mutants, bench,
+       coverage, placement, macros, corners, sdc, constrained, exceptions
+     - pass
+     - pass
+
+Verdict: SIGNOFF FAIL (22 passed; failed: routing, only for its stale pending
+row; open: slack, clocks, electrical, levels, record; DRC and LVS not run).
+
+The ECO met setup on its own estimate with a 5 ps margin and missed by 6.5
+ps at sign-off: the nets that were routed again from scratch (2,426) now
+carry their routed parasitics, which the repair had only estimated. The
+misses left are small enough for a further round of the same ECO, which has
+not been run.
+
+Flat timing
+-----------
+
+``make flat-timing`` on the sign-off netlists and parasitics of this top, the
+slice of slice-route-5 and the encoder of encoder-eco-2 (4 sessions, 28
+minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS
+     - Hold WNS
+   * - func, slow
+     - -48.7 ps (492 endpoints)
+     - +12.6 ps
+   * - func, fast
+     - +190.9 ps
+     - -4.0 ps (3 endpoints)
+   * - shift, slow
+     - +5,301 ps
+     - +22.2 ps
+   * - shift, fast
+     - +5,485 ps
+     - -7.0 ps (3 endpoints)
+
+The flat func-slow misses are the sample outputs, whose budget the flat
+session counts from its own mean arrival over every register (an encoder
+register at 1,011 ps, against 957 ps at the top's port registers), and the
+request inputs of slices 0 and 2 (-44.5 and -47.3 ps). The slice's timing
+view gives those inputs -6.5 ps, so it is about 40 ps optimistic at its input
+pins; that has not been traced. The partitions' clock arrival spreads are 75
+to 172 ps against 30 ps (top-route-4: setup -83.4 ps, hold -33.3 ps, spreads
+51 to 197 ps).
+
+Not done
+--------
+
+DRC and LVS were not run (``tool:`` rows; the command's DRC step does not fit
+in this machine's memory beside anything else). The slice's ECO was not run,
+so the slice still misses by -21.8 ps and -5.6 ps.
