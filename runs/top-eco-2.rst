@@ -207,6 +207,49 @@ pins; that has not been traced. The partitions' clock arrival spreads are 75
 to 172 ps against 30 ps (top-route-4: setup -83.4 ps, hold -33.3 ps, spreads
 51 to 197 ps).
 
+Project targets
+---------------
+
+``make targets`` on the final databases of this top, slice-route-5 and
+encoder-eco-2 (28 minutes) passed every check: utilization 49.23% (slice) and
+55.23% (encoder), channels at most 12.000 um, SLVT 3.78% of the design's
+cells, static drop of the top plus the worst partition 2.221% VDD and 2.148%
+VSS, and idle power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Idle
+     - Full load
+     - Idle / load
+   * - slice (u_slice0, for each of the four)
+     - 1.512 mW
+     - 43.370 mW
+     - 3.49%
+   * - encoder
+     - 1.785 mW
+     - 27.136 mW
+     - 6.58%
+   * - top's own cells
+     - 2.460 mW
+     - 12.967 mW
+     - 18.97%
+   * - design
+     - 10.293 mW
+     - 213.583 mW
+     - 4.82% (limit 15%)
+
+The top's power could not be read before: the power engine carries no
+activity through a clock-to-output arc, so every cell that only a partition
+or an SRAM drives kept none of the trace's activity (74% of the top's pins
+covered). ``scripts/targets.sh`` now reads the macros' models without those
+arcs, with the full models' slews put back and compared pin by pin (every
+level now reads 100% coverage), and builds the bench without Verilator's gate
+pass, which stopped on the top's netlist with an internal error. The top's
+own cells are mostly clock distribution in the idle window (about 73% of its
+idle power).
+
 Not done
 --------
 
