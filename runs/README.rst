@@ -337,6 +337,15 @@ that the stage did not produce the figure.
      - not run
      - partitions' clocks balanced, scan_in multicycle in func (S24), ring
        outputs fed (S23); every net routed again after the ECO
+   * - `top-drc-2`_
+     - top
+     - the command's DRC and LVS alone, signoff 1.6d
+     - 
+     - 
+     - 
+     - 
+     - running at the record; memory 7 to 22 GiB
+     - 
 
 .. _first-synthesis: first-synthesis.rst
 .. _encoder-place-1: encoder-place.rst
@@ -373,3 +382,4 @@ that the stage did not produce the figure.
 .. _slice-route-5: slice-route-5.rst
 .. _top-route-5: top-route-5.rst
 .. _top-eco-2: top-eco-2.rst
+.. _top-drc-2: top-drc-2.rst
