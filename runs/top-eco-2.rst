@@ -250,6 +250,15 @@ pass, which stopped on the top's netlist with an internal error. The top's
 own cells are mostly clock distribution in the idle window (about 73% of its
 idle power).
 
+Scan flush
+----------
+
+``make scan-flush-top`` on this top's final netlist with the partitions'
+(71 minutes in Icarus beside the DRC run): all 9 chains (9,888 to 9,894 flops
+on ``clk``, 796 on ``ring_clk``) shifted 256 bits with 0 wrong. The top's
+build folder took the placement logs of the run that placed it (cfs_top5),
+which hold the scan segment lines that the script reads.
+
 Not done
 --------
 
