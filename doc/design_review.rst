@@ -384,9 +384,10 @@ slots of the built design.
        127 of 801 windows, so the item stays open as the command's. An own
        stand-in, ``scripts/drc_windows.py``, runs the flow's deck on sampled
        windows against a baseline from the encoder; it is weaker than the
-       command's check (fewer windows, no latch-up rule).
-     - runs/top-signoff-1.rst, runs/top-drc-1.rst (open in
-       ``signoff/pending``).
+       command's check (fewer windows, no latch-up rule). With signoff
+       1.6d, run alone on the fifth top after its second ECO, the step held
+       at 7 to 22 GiB, and DRC (810 windows) and LVS passed.
+     - runs/top-signoff-1.rst, runs/top-drc-1.rst, runs/top-drc-2.rst.
    * - S17
      - Rows that hold a placed cell are not cut at the partitions' halos
        (ODB-0386). The reset synchronizers were held at mid-height before
@@ -459,9 +460,9 @@ slots of the built design.
      - The fifth top was built from synthesis on the routed partitions'
        views. The slice was routed again meanwhile and its abstract changed
        by 48 nm (S25); the routed top was read back with the new abstract
-       and the 10 top nets that the change reaches were listed. The
-       sign-off command's LVS still cannot run on the top (S16).
-     - runs/top-route-5.rst.
+       and the 10 top nets that the change reaches were listed. After the
+       second ECO the command's LVS passed on the top (S16).
+     - runs/top-route-5.rst, runs/top-drc-2.rst.
    * - S23
      - The placer keeps a port's own buffer near the logic that it serves:
        in the fourth top the ring station's output buffers stood 207 um

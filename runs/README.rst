@@ -344,7 +344,7 @@ that the stage did not produce the figure.
      - 
      - 
      - 
-     - running at the record; memory 7 to 22 GiB
+     - DRC and LVS pass; memory 7 to 22 GiB
      - 
 
 .. _first-synthesis: first-synthesis.rst

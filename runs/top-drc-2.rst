@@ -28,7 +28,17 @@ it.
        machine free throughout
    * - 01:13
      - 444 windows checked, the command's process at 7 GiB
+   * - 01:50
+     - all 810 windows checked; the command's process at 7 to 8 GiB to the
+       end
 
-So the step no longer grows with the windows as it did on the second top. Its
-verdict, and the LVS step after it, had not come when this record was
-written; the rows stay ``tool:`` rows until a run reaches them.
+LVS, which the command ran beside the DRC step, passed after 33 minutes (7
+of 7 items: the GDS's metal and vias traced to every pin, supplies too; the
+partitions traced to their pins). DRC passed after 95 minutes (3 of 3 items,
+810 of the die's 4,050 windows); 680,208 markers lie in the 18 rules that
+stock blocks break too and are not judged. Verdict of the partial run:
+SIGNOFF PARTIAL, 2 passed.
+
+So the step no longer grows with the windows as it did on the second top, and
+the rows ``cfs_top:drc`` and ``cfs_top:lvs`` are removed from
+``signoff/pending``.
