@@ -59,6 +59,17 @@ foreach inst [$block getInsts] {
 }
 
 # Open the routing for changes
+# A database from the flow's own route keeps the guides of its global route, which no longer match
+# nets changed after it. Every net's guides are taken off, as a database read back from DEF has
+# none.
+set stale 0
+foreach net [$block getNets] {
+  if {[llength [$net getGuides]]} {
+    $net clearGuides
+    incr stale
+  }
+}
+puts "ECO: guides taken off $stale nets"
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
@@ -164,7 +175,16 @@ if {[env_var_equals ECO_REPAIR_DESIGN 1]} {
 }
 
 # Repair setup, then hold
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+# ECO_SETUP_ARGS adds options to the setup repair. The slice's first ECO stopped in its buffer
+# removal moves, which estimate the new net from the global route's trees: with RSZ-0074 ('found
+# route to 1 pins, expected 44', the net of placement buffer place29753) after the incremental
+# global route, whether or not the routed database's guides were kept, and with a crash in
+# GlobalRouter::getPinGridPositions without it. So the slice repairs with -skip_buffer_removal.
+set setup_args {}
+if {[env_var_exists_and_non_empty ECO_SETUP_ARGS]} {
+  set setup_args $::env(ECO_SETUP_ARGS)
+}
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose {*}$setup_args
 repair_timing -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 eco_report repaired
 

@@ -72,3 +72,8 @@ if {$corner eq "slow"} {
   notch_pins $views/$name.lef
   puts "Views: wrote $views/$name.lef"
 }
+
+# Put the constraints' on-chip variation into the view's setup and hold arcs
+# write_timing_model times the arcs without derates (flow/views/view_derate.tcl).
+source [file join [file dirname [info script]] view_derate.tcl]
+view_derate::correct $views/${name}_$suffix.lib
