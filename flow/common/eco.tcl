@@ -232,12 +232,71 @@ foreach inst [$block getInsts] {
   foreach net $nets {
     dict set touched $net 1
   }
+  lappend changed_boxes [$inst getBBox]
 }
 # Instances left in the list were removed
 dict for {name entry} $before {
   foreach net [lindex $entry 2] {
     dict set touched $net 1
   }
+}
+
+# Unroute the nets of the changed cells' neighbours too, where ECO_NEIGHBOR_UM is set
+# The slice's ECO stopped in detailed routing with DRT-1231 (no access point for the SI pin of
+# an untouched flop, fill.offsets.read_data[79]) after 45 minutes: a new or resized cell beside a
+# cell whose nets keep their wires can leave that cell's pins no access. Every signal net of a
+# cell within this distance of a changed cell is routed again.
+if {[env_var_exists_and_non_empty ECO_NEIGHBOR_UM] && [info exists changed_boxes]} {
+  set reach [expr {round($::env(ECO_NEIGHBOR_UM) * [$block getDbUnitsPerMicron])}]
+  set bin [expr {20 * [$block getDbUnitsPerMicron]}]
+  set bins [dict create]
+  foreach box $changed_boxes {
+    set x0 [expr {([$box xMin] - $reach) / $bin}]
+    set x1 [expr {([$box xMax] + $reach) / $bin}]
+    set y0 [expr {([$box yMin] - $reach) / $bin}]
+    set y1 [expr {([$box yMax] + $reach) / $bin}]
+    for {set i $x0} {$i <= $x1} {incr i} {
+      for {set j $y0} {$j <= $y1} {incr j} {
+        dict lappend bins "$i,$j" [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+          [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+      }
+    }
+  }
+  set neighbors 0
+  set before_count [dict size $touched]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![string match CORE* [[$inst getMaster] getType]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set near 0
+    foreach i [lsort -unique [list [expr {[$box xMin] / $bin}] [expr {[$box xMax] / $bin}]]] {
+      foreach j [lsort -unique [list [expr {[$box yMin] / $bin}] [expr {[$box yMax] / $bin}]]] {
+        if {$near || ![dict exists $bins "$i,$j"]} {
+          continue
+        }
+        foreach grown [dict get $bins "$i,$j"] {
+          lassign $grown gx0 gy0 gx1 gy1
+          if {[$box xMin] <= $gx1 && [$box xMax] >= $gx0 && [$box yMin] <= $gy1 && [$box yMax] >= $gy0} {
+            set near 1
+            break
+          }
+        }
+      }
+    }
+    if {!$near} {
+      continue
+    }
+    incr neighbors
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  puts "ECO: $neighbors cells within $::env(ECO_NEIGHBOR_UM) um of a changed cell add\
+    [expr {[dict size $touched] - $before_count}] nets to route again"
 }
 set nets [concat $port_clock_balance::changed_nets]
 foreach name [dict keys $touched] {
@@ -302,6 +361,8 @@ foreach net [$block getNets] {
 puts "ECO: [dict size $open] nets without wires keep guides, [expr {$cleared}] others have theirs taken off"
 
 # Route the changes and fill
+# The database before detailed routing is kept, so that a stopped route can start again from it.
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
 set drt_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend drt_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
