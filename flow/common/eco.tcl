@@ -186,6 +186,12 @@ if {[env_var_exists_and_non_empty ECO_SETUP_ARGS]} {
 }
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose {*}$setup_args
 repair_timing -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+# ECO_HOLD_WINDOW (ps, the slice): endpoints still under it get one buffer that fits their setup
+# window (flow/common/hold_window.tcl)
+if {[env_var_exists_and_non_empty ECO_HOLD_WINDOW]} {
+  source $::env(FLOW_COMMON)/hold_window.tcl
+  hold_window::run $::env(ECO_HOLD_WINDOW) $::env(ECO_SETUP_MARGIN)
+}
 eco_report repaired
 
 # Legalize the changed cells only
