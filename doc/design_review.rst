@@ -511,3 +511,40 @@ slots of the built design.
        ``route_fix.tcl`` routed the 173 nets within 1 um of them again, to
        0 markers.
      - runs/top-route-5.rst, runs/top-eco-2.rst.
+   * - S26
+     - The partitions' timing views carry no on-chip variation in their
+       setup and hold arcs: ``write_timing_model`` times them without the
+       constraints' derates, and the top's sign-off derates only delay arcs.
+       The slice's ``rq_steps[3]`` setup arc read -294.6 ps where the derated
+       paths give -264.9 ps, so the top's sign-off read the slices' request
+       inputs at -6.5 ps where flat timing read -47.3 ps (top-eco-2).
+     - major
+     - ``flow/views/view_derate.tcl`` times every constrained input of a
+       view with and without the derates and adds the loss of slack to its
+       setup and hold arcs (up to 31.2 / 32.2 ps at SS on the slice, 29.3 /
+       30.1 ps on the encoder). The view's own values check the measurement
+       (arc plus nominal slack equal on every input of a clock, within 2 ps);
+       a value moved by 5 ps stops the step (``make -f flow/Makefile.top
+       view-derate-test``). The rest of the difference, about 17 ps, is the
+       top's slew at the slice's pins, which scalar arcs do not follow; flat
+       timing shows it.
+     - runs/view-derate-1.rst; the third top ECO (runs/top-eco-3.rst) is
+       judged on the corrected views.
+   * - S27
+     - The slice's input pin registers sit in a setup window of about 20 to
+       50 ps at SS and miss hold at FF by up to 5.6 ps: every buffer that
+       ``repair_timing -hold`` tries costs about 30 ps at SS for 11 ps at
+       FF, so it inserts none (RSZ-0064). The slice's first ECO runs also
+       stopped in setup repair (RSZ-0074 in the buffer removal moves, which
+       build the new net from the global route's trees) and in detailed
+       routing (DRT-1231, no access point on an untouched flop's pin beside
+       a changed cell).
+     - moderate
+     - ``flow/common/hold_window.tcl`` tries one buffer ahead of each such
+       pin, SLVT first, and keeps the first that meets hold with setup slack
+       to spare (a probe on slice-route-5: 20 pins from -2.2 ps to +5.5 ps or
+       more, setup 19.6 ps or more). The slice's ECO skips buffer removal, and
+       every ECO routes again the nets of cells within 0.5 um of a changed
+       cell and keeps its database before detailed routing.
+     - Probe only so far: the slice ECO with these settings has not run to
+       its end (runs/top-eco-3.rst lists the tries).

@@ -346,6 +346,16 @@ that the stage did not produce the figure.
      - 
      - DRC and LVS pass; memory 7 to 22 GiB
      - 
+   * - `view-derate-1`_
+     - slice, encoder
+     - timing views with the derates in their setup and hold arcs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the views' constraint arcs were about 30 ps optimistic at SS (S26);
+       corrected for every corner
 
 .. _first-synthesis: first-synthesis.rst
 .. _encoder-place-1: encoder-place.rst
@@ -383,3 +393,4 @@ that the stage did not produce the figure.
 .. _top-route-5: top-route-5.rst
 .. _top-eco-2: top-eco-2.rst
 .. _top-drc-2: top-drc-2.rst
+.. _view-derate-1: view-derate-1.rst
