@@ -1,0 +1,100 @@
+Third ECO of the fifth top, on the corrected views
+==================================================
+
+The second ECO (runs/top-eco-2.rst) left setup -6.5 ps at slice 2's request
+inputs and -10.3 ps at ``out_data[161]``, port skew 0.17 ps over at one
+register and slew over at five middle-channel wire-buffer pins. Flat timing
+read the slices' request inputs 40 ps worse than the top's sign-off; most of
+that came from the partitions' views, whose setup and hold arcs carried no
+derates (runs/view-derate-1.rst, review row S26). Both partitions' views were
+written again with the derates put in (slice from slice-route-5, encoder from
+encoder-eco-2; the LEFs are unchanged), and this ECO is judged on them.
+
+Slice ECO tries
+---------------
+
+The slice's ECO (``make -f flow/Makefile.partitions eco-slice
+ECO_HOLD_MARGIN=10``, 10 threads) was tried first and did not run to its end
+(review row S27):
+
+1. Setup repair stopped with RSZ-0074 ("found route to 1 pins, expected 44",
+   the net of placement buffer ``place29753``) at its 44th iteration, with
+   the routed database's guides kept, and again with every guide taken off.
+2. Without the incremental global route, OpenROAD crashed (signal 11 in
+   ``GlobalRouter::getPinGridPositions``, called from the buffer removal
+   move).
+3. With ``-skip_buffer_removal`` setup repair ran through: WNS -21.8 to +4.8
+   ps on the ECO's own estimate by 136 resized cells (123 threshold swaps), and
+   hold repair left -3.6 ps at ``rq_group_pin[0]`` (RSZ-0064, 12 buffers that
+   changed nothing on the misses). Detailed routing then stopped after 45
+   minutes (40 GB) with DRT-1231, no access point on the SI pin of an
+   untouched flop, ``fill.offsets.read_data[79]``.
+
+Each stop is now handled in the flow: the slice's ECO skips buffer removal,
+every ECO routes again the nets of cells within 0.5 um of a changed cell
+(``ECO_NEIGHBOR_UM``) and keeps its database before detailed routing, and the
+slice's input pin registers get hold buffers that fit their setup window
+(``flow/common/hold_window.tcl``; a probe on slice-route-5 took 20 pins from
+-2.2 ps to +5.5 ps or more with setup at 19.6 ps or more). The slice's ECO was
+not run again this session: with the top's ECO, its sign-off and the slice's
+own detailed route at about 40 GB each, they cannot run side by side.
+
+The ECO
+-------
+
+``make -f flow/Makefile.top eco-top ECO_SIGNOFF_DIR=build/signoff
+ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=15 ECO_REPAIR_DESIGN=1 TOP_CORES=10``, on
+the routed top of top-eco-2 and the parasitics of its sign-off run. The
+setup margin is 15 ps since the second ECO's estimate (+5.1 ps) came out
+15.4 ps worse once routed (-10.3 ps); the hold margin is 15 ps since flat
+timing read ``req_valid`` to ``u_request.req_ready`` 10.9 ps worse than
+sign-off (-4.0 against +6.9 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS (TNS)
+     - Hold WNS
+   * - Routed top, constraints read again, corrected views
+     - -36.2 ps (-732.4 ps), ``u_slice2/rq_steps[3]``
+     - +6.9 ps
+   * - Partition clock balance: one buffer ahead of ``u_encoder/clk``
+       (encoder -29.8 to +13.4 ps from the port registers' 987.1 ps), slices
+       -9.9 to +12.2 ps
+     - -36.2 ps (-708.3 ps)
+     - +4.1 ps
+   * - Slew repair (61 buffers on 43 nets)
+     - -36.2 ps
+     - +4.1 ps
+   * - Setup repair (222 cells resized: 103 up, 118 threshold swaps), hold
+       repair (122 buffers; RSZ-0064 at ``u_request.req_ready``)
+     - +15.2 ps (0)
+     - +11.7 ps
+
+The cells within 0.5 um of a changed cell (2,332) added 2,425 nets, so 4,398
+nets were routed again. Detailed routing: 17,967 violations after the first
+iteration, 32 by the 33rd, 1 from the 54th to the 60th, after 52 minutes at 10
+threads (36.9 GB at its peak): one M3 short between ``chan_feed_1991_net`` and
+``chan_feed_2225_net`` at (344.3, 10.3) um, in the south channel where the
+second ECO's markers were too. The script then stopped right after writing the
+routed database, with 'invalid command name "ges"' (as the encoder's second
+ECO stopped with "rite_sdc"); the database was complete, its SDC was copied by
+hand as the script would have, and the routing repair was started on it
+(``make -f flow/Makefile.top route-fix-top TOP_CORES=10``): 107 nets within
+1 um of the marker, none without wires.
+
+The routing repair did not converge: its detailed route went 1,169, 147,
+141, 136 (14 iterations), 70, 53 and then 74 violations by its 39th iteration
+(EOL, metal spacing, two shorts each on M2, M3 and M4, and end-of-line
+keep-out markers on M2 to M4), after 65 minutes at 10 threads (38.1 GB at its
+peak). The 107 nets near the one marker lie in the crowded south channel
+among nets that keep their wires without guides, so the router could not move
+the neighbours; the second ECO's repair of 173 nets there had converged. It was
+stopped, and its database was not used.
+
+The ECO's own routed database (one M3 short) was finished and streamed as it
+stands (``make -f flow/Makefile.top finish-eco-top``, new: the repair's last
+step on its own, 17 minutes), and ``flow/cfs_top/supply_connect.tcl`` found
+no supply pin of the finished database on no net. The short stays in this
+top and is listed in ``signoff/pending``.
