@@ -6,6 +6,10 @@
 # flow's finish and GDS steps take over.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_in.odb eco_in.sdc
+# load_design leaves the flow's cell bars unset, and the stages set them each for themselves: the
+# third top ECO without them put HB1xp67 delay cells in as wire buffers (542 ps of slew at the write
+# link to slice 3, setup -147 ps, runs/top-eco-3.rst) and HB4xp67 cells in as hold buffers.
+set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 if {[info commands ::clock_arrival::latencies] eq ""} {
   source /opt/signoff/sdc.tcl
