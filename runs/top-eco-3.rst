@@ -98,3 +98,47 @@ stands (``make -f flow/Makefile.top finish-eco-top``, new: the repair's last
 step on its own, 17 minutes), and ``flow/cfs_top/supply_connect.tcl`` found
 no supply pin of the finished database on no net. The short stays in this
 top and is listed in ``signoff/pending``.
+
+Sign-off, stopped
+-----------------
+
+``signoff run signoff/cfs_top.toml -j 8 --record`` was started on this top
+and stopped by hand after 11 minutes, once its timing checks had reported
+(its DRC and routing checks had not ended, so it reached no verdict):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - lock, size, structure, equiv, design, crossings, bench, placement,
+       gatesim, power, coverage, rtl, parasitics, corners, grid
+     - pass
+   * - slack
+     - 29 of 30 items pass: hold met at every corner in both modes (worst
+       +8.6 ps at FF, +19.8 ps at TT, +27.1 ps at SS), output setup met,
+       shift setup met, the slices' request inputs met on the corrected
+       views. Setup func SS -147.3 ps at 22 endpoints, all on the write
+       link from the encoder to slice 3 (``u_encoder/wl_data[206]`` to
+       ``u_slice3/wl_data[14]``)
+   * - electrical
+     - slew over at 44 pins at SS and 13 at TT, worst 542.6 ps at
+       ``wire175/A``
+   * - clocks, routing, drc, lvs, ir and the rest
+     - not ended
+
+The cause is in the ECO, not the views: its slew repair put HB1xp67 delay
+cells in as wire buffers (``wire168``, 21.8 fF of load, 520 ps of slew, 214
+ps of delay on the path above). ``eco.tcl`` loads the database with
+``load_design``, which leaves the flow's cell bars (``DONT_USE_CELLS``,
+``*xp*`` among them) unset, since each stage of the flow sets them itself;
+so every ECO so far could use barred cells. The top now holds 185 HB4xp67
+(hold buffers of the second and third ECOs) and 20 HB1xp67. ``eco.tcl`` now
+sets the cell bars after loading.
+
+This top is not adopted. Its routed database, the database before its
+detailed route and the sign-off run's parasitics and timing reports are kept
+in the build folder for the next ECO (``cfs_top_eco3_keep``,
+``build/signoff/eco3``). The top of top-eco-2 was finished again from its
+kept routed database and is the top of record.
