@@ -346,6 +346,17 @@ that the stage did not produce the figure.
      - 
      - DRC and LVS pass; memory 7 to 22 GiB
      - 
+   * - `top-eco-3`_
+     - top
+     - ECO on the corrected views, GDS, sign-off stopped after its timing
+     - -147.3 (sign-off)
+     - -1984
+     - +8.6
+     - 0
+     - 1 short
+     - not adopted: slew repair used barred HB1xp67 cells; the second
+       ECO's top, judged again on the corrected views: setup -36.2,
+       output setup -10.3, hold met
    * - `view-derate-1`_
      - slice, encoder
      - timing views with the derates in their setup and hold arcs
@@ -394,3 +405,4 @@ that the stage did not produce the figure.
 .. _top-eco-2: top-eco-2.rst
 .. _top-drc-2: top-drc-2.rst
 .. _view-derate-1: view-derate-1.rst
+.. _top-eco-3: top-eco-3.rst
