@@ -142,3 +142,52 @@ detailed route and the sign-off run's parasitics and timing reports are kept
 in the build folder for the next ECO (``cfs_top_eco3_keep``,
 ``build/signoff/eco3``). The top of top-eco-2 was finished again from its
 kept routed database and is the top of record.
+
+The second ECO's top on the corrected views
+-------------------------------------------
+
+The top of top-eco-2 was finished again from its kept routed database
+(``make -f flow/Makefile.top finish-eco-top``; its netlist is the same size
+to the byte, 2,072,885), ``supply_connect.tcl`` found no supply pin on no
+net, and ``signoff run signoff/cfs_top.toml -j 8 --only`` every check but
+``drc`` and ``lvs`` judged it on the corrected views (36 minutes, the routing
+check the longest). SIGNOFF PARTIAL: 22 checks pass; open are slack, clocks,
+electrical and levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - top-eco-2 (views without derates)
+     - This run (views with derates)
+   * - Setup, func, SS
+     - -6.5 ps, 4 endpoints
+     - -36.2 ps, 52 endpoints (``u_request.rq_steps[67]`` to
+       ``u_slice2/rq_steps[3]``), 718.4 ps in all
+   * - Output setup, func, SS
+     - -10.3 ps, 3 endpoints (``out_data[161]``)
+     - the same
+   * - Hold SS / TT / FF, both modes
+     - +12.6 / +16.4 / +6.9 ps
+     - the same; output hold +107.4 / +83.4 / +40.0 ps
+   * - Port skew, clock slew
+     - 47.32 ps against 47.15 ps at FF (one register); 32.6 ps
+     - the same
+   * - Slew
+     - 5 pins over at SS, 352.6 ps at ``wire27997/A``
+     - the same
+   * - Routing, grid, macros, power, IR
+     - pass; 209.4 mW; 1.96% VDD, 1.85% VSS
+     - the same
+   * - Levels
+     - both partitions OPEN
+     - the same
+
+So on this top the derates in the views moved only the setup of paths into
+the partitions (the slices' request inputs); the worst hold paths lie
+elsewhere, and flat timing gives the partitions' inputs 37 ps or more of
+hold at the fast corner. The third ECO, judged on the same views, had met setup at
+these endpoints; the next ECO starts from its database with the cell bars set
+(``build/signoff/eco3`` holds its sign-off parasitics), or from this top with
+these parasitics.
