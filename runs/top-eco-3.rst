@@ -191,3 +191,18 @@ hold at the fast corner. The third ECO, judged on the same views, had met setup 
 these endpoints; the next ECO starts from its database with the cell bars set
 (``build/signoff/eco3`` holds its sign-off parasitics), or from this top with
 these parasitics.
+
+Cell bars: a check before the next ECO
+--------------------------------------
+
+With the cell bars set, ``make -f flow/Makefile.top eco-top
+ECO_SIGNOFF_DIR=build/signoff ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=15
+ECO_REPAIR_DESIGN=1 TOP_CORES=10`` was run on the second ECO's top, with the
+parasitics of the sign-off run above, up to the database before detailed
+routing, and stopped there at the end of the session. Its estimate: setup
+-36.2 ps before, +15.2 ps after setup repair (222 cells resized) and +0.7 ps
+after hold repair (137 buffers), hold +14.7 ps; slew repair put 68 buffers on
+43 nets; 4,517 nets to route again. Cells of the barred ``*xp*`` and ``*x1p*``
+kinds (fill and decap aside) number 64 in the second ECO's routed database
+and 64 in this one, so the repairs added none. Its detailed route has not
+been run.
