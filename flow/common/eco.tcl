@@ -189,7 +189,14 @@ if {[env_var_exists_and_non_empty ECO_SETUP_ARGS]} {
   set setup_args $::env(ECO_SETUP_ARGS)
 }
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose {*}$setup_args
-repair_timing -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+# ECO_HOLD_SETUP_MARGIN (ps, default 0) is the setup slack that hold repair may not take: in the
+# check before the top's fourth ECO, hold repair to a 15 ps margin took the setup estimate from
+# +15.2 to +0.7 ps, and the second ECO lost 11.6 ps of setup estimate to its detailed route.
+set hold_setup_margin 0
+if {[env_var_exists_and_non_empty ECO_HOLD_SETUP_MARGIN]} {
+  set hold_setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
+}
+repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 # ECO_HOLD_WINDOW (ps, the slice): endpoints still under it get one buffer that fits their setup
 # window (flow/common/hold_window.tcl)
 if {[env_var_exists_and_non_empty ECO_HOLD_WINDOW]} {
