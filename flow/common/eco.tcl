@@ -203,6 +203,12 @@ if {[env_var_exists_and_non_empty ECO_HOLD_WINDOW]} {
   source $::env(FLOW_COMMON)/hold_window.tcl
   hold_window::run $::env(ECO_HOLD_WINDOW) $::env(ECO_SETUP_MARGIN)
 }
+# ECO_SLEW_REPORT (sign-off's max_slew report at the slow corner): the drivers of the nets over the
+# limit there are upsized until the slew is under ECO_SLEW_TARGET ps (flow/common/slew_drivers.tcl)
+if {[env_var_exists_and_non_empty ECO_SLEW_REPORT]} {
+  source $::env(FLOW_COMMON)/slew_drivers.tcl
+  slew_drivers::run $::env(ECO_SLEW_REPORT) $::env(ECO_SLEW_TARGET)
+}
 eco_report repaired
 
 # Legalize the changed cells only
