@@ -548,3 +548,22 @@ slots of the built design.
        cell and keeps its database before detailed routing.
      - Probe only so far: the slice ECO with these settings has not run to
        its end (runs/top-eco-3.rst lists the tries).
+   * - S28
+     - A top ECO's repairs are judged on its own estimate, which runs ahead
+       of sign-off once nets are routed again: the fourth ECO estimated
+       setup +20.0 ps and sign-off read -12.4 ps at 4 endpoints on the long
+       request route to slice 2 (the second ECO lost 11.6 ps the same way),
+       and its slew repair left 5 pins at 320 to 356 ps, each fed by a BUFx2
+       wire buffer about 140 um away. Its detailed route left one short
+       between two channel feeds in the south edge channel, and the routing
+       repair, which ran its detailed route with the finish's fill in place,
+       started with 138 to 162 violations far from that short.
+     - moderate
+     - ``flow/common/slew_drivers.tcl`` upsizes the drivers of the nets that
+       sign-off's slow-corner report lists (``ECO_SLEW_REPORT``; on the
+       fourth ECO's parasitics 4 pins to 250-255 ps and one to 284.8 ps);
+       a report line it cannot read stops it. Hold repair may no longer
+       take setup below ``ECO_HOLD_SETUP_MARGIN``. ``route_fix.tcl`` takes
+       the fill out before its detailed route and puts it back after.
+     - runs/top-eco-4.rst. The routing repair without the fill has not yet
+       run on the fourth ECO's top, and the setup miss left is not fixed.

@@ -367,6 +367,26 @@ that the stage did not produce the figure.
      - 
      - the views' constraint arcs were about 30 ps optimistic at SS (S26);
        corrected for every corner
+   * - `top-eco-4`_
+     - top
+     - ECO with the cell bars set, routing repair tried twice, GDS, timing
+       of its own
+     - -12.4 (sign-off)
+     - -19.8
+     - +7.0
+     - 0
+     - 1 short
+     - not adopted: output setup and hold met, slew 5 pins; the short left
+       by its route, the repair ran with the fill in place (S28)
+   * - `top-signoff-2`_
+     - top
+     - whole sign-off run of the top of record (top-eco-2), recorded
+     - -36.2
+     - -718.4
+     - +6.9
+     - 0
+     - DRC, LVS and routing pass
+     - 25 checks pass; open: slack, clocks, electrical, levels
 
 .. _first-synthesis: first-synthesis.rst
 .. _encoder-place-1: encoder-place.rst
@@ -406,3 +426,5 @@ that the stage did not produce the figure.
 .. _top-drc-2: top-drc-2.rst
 .. _view-derate-1: view-derate-1.rst
 .. _top-eco-3: top-eco-3.rst
+.. _top-eco-4: top-eco-4.rst
+.. _top-signoff-2: top-signoff-2.rst
