@@ -556,14 +556,17 @@ slots of the built design.
        and its slew repair left 5 pins at 320 to 356 ps, each fed by a BUFx2
        wire buffer about 140 um away. Its detailed route left one short
        between two channel feeds in the south edge channel, and the routing
-       repair, which ran its detailed route with the finish's fill in place,
-       started with 138 to 162 violations far from that short.
+       repair started its detailed route with 138 to 162 violations far from
+       that short, whether 75 nets or only the two shorted ones were routed
+       again.
      - moderate
      - ``flow/common/slew_drivers.tcl`` upsizes the drivers of the nets that
        sign-off's slow-corner report lists (``ECO_SLEW_REPORT``; on the
        fourth ECO's parasitics 4 pins to 250-255 ps and one to 284.8 ps);
        a report line it cannot read stops it. Hold repair may no longer
-       take setup below ``ECO_HOLD_SETUP_MARGIN``. ``route_fix.tcl`` takes
-       the fill out before its detailed route and puts it back after.
-     - runs/top-eco-4.rst. The routing repair without the fill has not yet
-       run on the fourth ECO's top, and the setup miss left is not fixed.
+       take setup below ``ECO_HOLD_SETUP_MARGIN``. The routing repair's
+       extra violations are not explained: with the fill taken out first,
+       its first pass counted the same violations at every step (2, 59, 83
+       ... 161), so the fill is not their cause.
+     - runs/top-eco-4.rst. Open: the short, the repair's violations and the
+       setup miss left.

@@ -67,10 +67,19 @@ Routing repair
 2. With a margin of 0 it took only the two shorted nets; the detailed route
    still read 162 violations after its first pass and 138 for eight
    iterations, and was stopped after 30 minutes to leave time for the top's
-   whole sign-off run. A database read back starts its detailed route with
-   130 to 160 violations that the ECO's own session did not report (the
-   second ECO's repair also started at 129 and ended at 0); their cause has
-   not been traced.
+   whole sign-off run (runs/top-signoff-2.rst).
+3. After that run, the same repair with ``remove_fillers`` ahead of its
+   detailed route (as in ``eco.tcl``) counted exactly the same violations
+   at each step of its first pass (2, 59, 83, 94, 106, 108, 142, 147, 155
+   and 161), so the finish's fill is not what the router meets. It was
+   stopped after 15 minutes and the change was not kept.
+
+A database read back starts its detailed route with 130 to 160 violations
+that the ECO's own session did not report, with 75 nets routed again or with
+two (the second ECO's repair also started at 129, and ended at 0). The first
+repair's 33 markers lie at y = 219 to 221 um and at (334.7, 148.3) um, not
+near the short. Their cause has not been traced, and the sign-off command's
+routing check has not been run on the fourth ECO's top.
 
 So this ECO's routed top has one short and is not adopted; the top of record
 stays the second ECO's. Its finished database and GDS are kept in
@@ -119,4 +128,27 @@ The ECO's own estimate was +20.0 ps; sign-off read -12.4 ps, so 32 ps of the
 estimate went in routing (the second ECO lost 11.6 ps). The path left is the
 long request route from the east region to slice 2, the one the second ECO
 also missed on. The next round starts from this database once its short is
-mended, and gives the five wire-buffer nets a further buffer.
+mended.
+
+Slew misses
+-----------
+
+The five pins over the limit are wire buffers at x = 335 um; four of their
+nets are driven by BUFx2 wire buffers at x = 268 to 270 um, about 140 um
+away (``wire1``, ``wire8``, ``wire27``, ``wire34``), and one by a BUFx6f.
+The ECO's slew repair estimates a net that it has changed from placement,
+and saw these under its margin. The new step ``flow/common/slew_drivers.tcl``
+(``ECO_SLEW_REPORT``, on by default for the top) reads sign-off's slow-corner
+slew report and steps each such net's driver up its drive strengths, at the
+same threshold voltage, until the pin is under ``ECO_SLEW_TARGET`` (256 ps).
+A probe on this top with the parasitics above::
+
+    wire27781/A, driver wire34 from BUFx2_ASAP7_75t_R to BUFx5_ASAP7_75t_R, slew 346.4 to 254.4 ps
+    wire27849/A, driver wire27 from BUFx2_ASAP7_75t_R to BUFx4f_ASAP7_75t_R, slew 329.4 to 255.0 ps
+    wire28041/A, driver wire8 from BUFx2_ASAP7_75t_R to BUFx4_ASAP7_75t_R, slew 321.3 to 249.6 ps
+    wire28077/A, driver wire28078 from BUFx6f_ASAP7_75t_R to BUFx24_ASAP7_75t_R, slew 320.4 to 284.8 ps
+    wire28121/A, driver wire1 from BUFx2_ASAP7_75t_R to BUFx6f_ASAP7_75t_R, slew 356.0 to 251.7 ps
+
+The worst setup path did not move. A report with a line that the step cannot
+read stops it (FLW-956, seen in the same probe). The step has not yet run
+inside an ECO.
