@@ -102,6 +102,51 @@ if {[env_var_equals ECO_PARTITION_BALANCE 1]} {
   eco_report "after the partition clock balance"
 }
 
+# Take the delay buffers named in ECO_CLOCK_TRIM out of the clock tree (a late gated branch)
+# Sign-off holds each port register within 5% of the period of the mean clock arrival. On the
+# fourth top ECO one register of slice 3's gather branch read 47.60 ps against 47.15 ps at FF
+# (runs/top-eco-4.rst): all 15 registers of its leaf lie within 1.5 ps of it, and the branch's gate
+# hangs under a chain of five tree-builder delay buffers (delaybuf_11_clk to delaybuf_15_clk,
+# about 16 ps each at FF and 30 ps at SS) that feeds nothing else. Each buffer named here must be a
+# delaybuf_* buffer with one load; its loads move to its input net and it is removed.
+if {[env_var_exists_and_non_empty ECO_CLOCK_TRIM]} {
+  foreach name $::env(ECO_CLOCK_TRIM) {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 944 "ECO_CLOCK_TRIM: no instance $name"
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {![string match delaybuf_* $name] || ![port_clock_balance::is_buffer $inst] || \
+        $output eq "NULL" || [llength [$output getITerms]] != 2} {
+      utl::error FLW 945 "ECO_CLOCK_TRIM: $name is not a delay buffer with one load"
+    }
+    set input [[$inst findITerm A] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        set load_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    set before_arrival [get_property [get_pins $load_name] arrival_max_rise]
+    lappend port_clock_balance::changed_nets $input
+    port_clock_balance::remove_chain_buffer $inst
+    eco_parasitics
+    puts [format "ECO clock trim: %s taken out; %s from %.1f to %.1f ps (slow corner, estimate)" $name \
+      $load_name $before_arrival [get_property [get_pins $load_name] arrival_max_rise]]
+  }
+  eco_report "after the clock trim"
+}
+
+# Launch the worst setup paths earlier where ECO_EARLY_LAUNCH (a setup goal in ps) is set: their
+# launching registers move one clock tree level up where their own inputs and the hold of their
+# paths allow it (flow/common/early_launch.tcl; hold goal ECO_HOLD_MARGIN)
+if {[env_var_exists_and_non_empty ECO_EARLY_LAUNCH]} {
+  source $::env(FLOW_COMMON)/early_launch.tcl
+  if {[early_launch::run $::env(ECO_EARLY_LAUNCH) $::env(ECO_HOLD_MARGIN) $ports]} {
+    eco_parasitics
+  }
+  eco_report "after the early launch"
+}
+
 # Buffer far register clock pins where ECO_CLOCK_SINK_UM is set (the top): a flop or latch whose clock
 # driver stands farther away than that many um (Manhattan) gets a buffer of the driver's kind at
 # the midpoint. The fifth top's u_registers.ring_in_ready stood 204 um from the wire buffer that
@@ -360,6 +405,27 @@ foreach net $nets {
 }
 puts "ECO: [dict size $touched] nets to route again"
 global_route -end_incremental
+
+# Route every signal net again where ECO_FULL_ROUTE = 1
+# A routed top read back starts its detailed route with 130 to 160 violations that the session
+# which routed it did not report, and a router that may only move the few nets that keep guides
+# cannot clear those between two other nets: the fourth top ECO's route ended with a short in the
+# south channel, and its repairs with 33 to 138 markers (runs/top-eco-4.rst, review row S28). The
+# top's full routes ended with none. Here every signal net loses its wires and gets a guide from
+# the full global route below; the clock nets keep theirs, so the built tree stays as timed.
+if {[env_var_equals ECO_FULL_ROUTE 1]} {
+  set full 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr full
+    }
+  }
+  if {!$full} {
+    utl::error FLW 946 "ECO_FULL_ROUTE: no signal net had wires"
+  }
+  puts "ECO: full route, wires taken off $full more signal nets"
+}
 
 # Guide every net without wires
 # The incremental global route guides only nets whose pins changed: in the second ECO of the fifth
