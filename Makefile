@@ -61,20 +61,27 @@ ci-early: ci-slice-place ci-encoder-place
 # on every level, then the project's own checks. It takes hours and runs outside CI.
 .PHONY: signoff layout signoff-runs own-checks handoff
 
-# The partitions' and the top's last misses are mended by timing ECOs on their routed databases,
-# which read the parasitics that sign-off extracts.
+# The encoder's and the top's last misses are mended by timing ECOs on their routed databases,
+# which read the parasitics (and the top's slew report) of a sign-off run on them. The slice of
+# record has no ECO: its ECO has not run to its end (runs/top-eco-3.rst), so it is left out here.
+# The top's two rounds are those of its record: the fourth ECO's margins (runs/top-eco-4.rst),
+# then the fifth's, which routes every signal net again and takes one named delay buffer out of a
+# late gated branch (runs/top-eco-5.rst). That name belongs to this build's clock tree: on another
+# tree the round stops with FLW 944, and the trim must be chosen again from the port skew report.
+TOP_ECO_TRIM ?= delaybuf_15_clk
 layout:
 	$(MAKE) --no-print-directory -j2 finish-slice finish-encoder
-	signoff run signoff/cfs_slice.toml --only parasitics --out build/signoff/eco/cfs_slice
-	$(MAKE) --no-print-directory -f flow/Makefile.partitions eco-slice ECO_SIGNOFF_DIR=build/signoff/eco \
-		ECO_HOLD_MARGIN=10
 	signoff run signoff/cfs_encoder.toml --only parasitics --out build/signoff/eco/cfs_encoder
 	$(MAKE) --no-print-directory -f flow/Makefile.partitions eco-encoder ECO_SIGNOFF_DIR=build/signoff/eco
 	$(MAKE) --no-print-directory -f flow/Makefile.top views
 	$(MAKE) --no-print-directory -f flow/Makefile.top finish-top
-	signoff run signoff/cfs_top.toml --only parasitics --out build/signoff/eco/cfs_top
+	signoff run signoff/cfs_top.toml --only timing --out build/signoff/eco/cfs_top
 	$(MAKE) --no-print-directory -f flow/Makefile.top eco-top ECO_SIGNOFF_DIR=build/signoff/eco \
-		ECO_HOLD_MARGIN=10 ECO_REPAIR_DESIGN=1
+		ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=8 ECO_HOLD_SETUP_MARGIN=15 ECO_REPAIR_DESIGN=1
+	signoff run signoff/cfs_top.toml --only timing --out build/signoff/eco/cfs_top
+	$(MAKE) --no-print-directory -f flow/Makefile.top eco-top ECO_SIGNOFF_DIR=build/signoff/eco \
+		ECO_SETUP_MARGIN=30 ECO_HOLD_MARGIN=10 ECO_HOLD_SETUP_MARGIN=15 ECO_REPAIR_DESIGN=1 \
+		ECO_CLOCK_TRIM=$(TOP_ECO_TRIM) ECO_FULL_ROUTE=1
 
 signoff-runs:
 	signoff run signoff/cfs_slice.toml -j 4

@@ -564,9 +564,26 @@ slots of the built design.
        sign-off's slow-corner report lists (``ECO_SLEW_REPORT``; on the
        fourth ECO's parasitics 4 pins to 250-255 ps and one to 284.8 ps);
        a report line it cannot read stops it. Hold repair may no longer
-       take setup below ``ECO_HOLD_SETUP_MARGIN``. The routing repair's
-       extra violations are not explained: with the fill taken out first,
-       its first pass counted the same violations at every step (2, 59, 83
-       ... 161), so the fill is not their cause.
-     - runs/top-eco-4.rst. Open: the short, the repair's violations and the
-       setup miss left.
+       take setup below ``ECO_HOLD_SETUP_MARGIN``. Found since: the ECO
+       reads sign-off's SPEF and sets no estimate source, so a net that it
+       creates (a slew or hold buffer's) is timed without wire parasitics
+       (``EST-0027``); setting the placement estimate and reading the SPEF
+       again made ``repair_timing`` stop with signal 11, so this stands.
+       ``ECO_FULL_ROUTE`` routes every signal net again from a full global
+       route: the fifth ECO's route ended with no marker and sign-off's
+       routing, DRC and LVS checks pass on it, but it lengthened the last
+       nets of the request chain to slice 2 (7-10 fF to 13-14 fF), so a path
+       that the ECO had not touched went from +34.6 to -18.2 ps. The
+       violations that a detailed route meets after reading a routed top
+       back are metal spacing on M1 and M2 (about 51 and 88): the sixth ECO
+       met 139 of them on the fifth ECO's top, which its own route had left
+       with none and on which sign-off's routing check finds none. They are
+       not the fill (runs/top-eco-4.rst); their cause is not traced.
+       ``flow/common/early_launch.tcl`` moves the registers that launch the
+       worst setup paths one clock level up where their own inputs and the
+       hold of their paths allow it (the sixth ECO: three request registers,
+       about 40 ps at SS, estimate -18.2 to -2.6 ps).
+     - runs/top-eco-4.rst, runs/top-eco-5.rst, runs/top-eco-6.rst,
+       runs/top-signoff-3.rst. Open: the setup miss left (-18.2 ps at 5
+       endpoints), 2 slew pins, and an incremental ECO route that ends clean
+       after a routed top is read back.

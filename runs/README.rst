@@ -388,6 +388,38 @@ that the stage did not produce the figure.
      - DRC, LVS and routing pass
      - 25 checks pass; open: slack, clocks, electrical, levels
 
+   * - `top-eco-5`_
+     - top
+     - ECO from the fourth ECO's top: clock trim of a late gated branch,
+       every signal net routed again
+     - -18.2 (sign-off)
+     - -42.7
+     - +8.5
+     - 0
+     - 0 markers
+     - adopted (top-signoff-3): port skew, output setup and hold met, slew
+       2 pins; the full route lengthened the request chain to slice 2
+   * - `top-eco-6`_
+     - top
+     - ECO from the fifth: three request registers one clock level up,
+       13 cells resized, 2 slew drivers upsized
+     - +10.5 (estimate)
+     - 0
+     - +9.1
+     - 
+     - 139 (stopped)
+     - not adopted: its detailed route stopped at 139 M1/M2 spacing
+       violations after reading the routed top back (S28)
+   * - `top-signoff-3`_
+     - top
+     - whole sign-off run of the fifth ECO's top, recorded
+     - -18.2
+     - -42.7
+     - +8.5
+     - 0
+     - DRC, LVS and routing pass
+     - SIGNOFF OPEN, 26 checks pass; open: slack, electrical, levels
+
 .. _first-synthesis: first-synthesis.rst
 .. _encoder-place-1: encoder-place.rst
 .. _encoder-place-2: encoder-place.rst
@@ -428,3 +460,6 @@ that the stage did not produce the figure.
 .. _top-eco-3: top-eco-3.rst
 .. _top-eco-4: top-eco-4.rst
 .. _top-signoff-2: top-signoff-2.rst
+.. _top-eco-5: top-eco-5.rst
+.. _top-eco-6: top-eco-6.rst
+.. _top-signoff-3: top-signoff-3.rst

@@ -58,17 +58,17 @@ cfs_top,bench_load_start_ns,2542
 cfs_top,bench_max_group_spread,10
 cfs_top,bench_steered40_points_per_1024,1022
 cfs_top,bench_unsteered_points_per_1024,1024
-cfs_top,cell_area_um2,2642.76
+cfs_top,cell_area_um2,2659.35
 cfs_top,core_area_um2,395018
 cfs_top,die_area_um2,397903
 cfs_top,excepted_endpoints,336
 cfs_top,exceptions,20
-cfs_top,hold_slack_ns,0.00686
+cfs_top,hold_slack_ns,0.008455
 cfs_top,max_delays_ns,30.943
 cfs_top,multicycles,3
 cfs_top,period_ns,0.943
-cfs_top,power_mw,209.424
-cfs_top,setup_slack_ns,-0.036244
+cfs_top,power_mw,209.443
+cfs_top,setup_slack_ns,-0.018151
 cfs_top,synth_cells,6588
 cfs_top,timed_endpoints,12966
-cfs_top,wire_length_um,843587
+cfs_top,wire_length_um,843450
