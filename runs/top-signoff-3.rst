@@ -81,7 +81,9 @@ The project's own checks on this top
   169.7 ps against 30 ps. On the second ECO's top these were -48.7, -4.0,
   -7.0 ps and 75 to 172 ps. MISS, row ``flat_timing`` in
   ``signoff/pending``.
-- ``make targets`` was not run on this top; its figures in the README are
-  the second ECO's top's (channel widths and utilization did not change with
-  an ECO that moves no placement region; the SLVT share and idle power were
-  not measured again).
+- ``make targets`` without its power part (``bash scripts/targets.sh
+  utilization channels vt ir``): all pass; channels 11.688 to 12.000 um,
+  SLVT share 3.84% of the design (the top's own cells 13.10%),
+  static drop of the top plus the worst partition
+  2.221% VDD and 2.148% VSS against 3%. Idle power was not measured again on
+  this top; its figure in the README is the second ECO's top's.
