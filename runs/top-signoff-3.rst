@@ -85,5 +85,7 @@ The project's own checks on this top
   utilization channels vt ir``): all pass; channels 11.688 to 12.000 um,
   SLVT share 3.84% of the design (the top's own cells 13.10%),
   static drop of the top plus the worst partition
-  2.221% VDD and 2.148% VSS against 3%. Idle power was not measured again on
-  this top; its figure in the README is the second ECO's top's.
+  2.221% VDD and 2.148% VSS against 3%. Its power part (``bash
+  scripts/targets.sh power``, 45 minutes): idle against full load 4.82% for
+  the design (10.30 of 213.64 mW; the top's own cells 18.91%, slice 3.49%,
+  encoder 6.58%), limit 15%: PASS.
