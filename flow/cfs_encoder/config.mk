@@ -26,10 +26,15 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DF
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(FLOW_COMMON)/synth.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 943
-# Enables stay as load muxes and only the RTL's own clock gates are built. The tree builder
-# balanced the inferred gates against the free branches with chains of delay buffers, which took
-# the encoder's insertion delay to 600 ps and its register skew to 120 ps.
-export CLOCK_GATE_MIN_FLOPS = 0
+# Enables of 32 registers or more get inferred clock gates (ICGx1, test pin on scan_en), the rest
+# stay load muxes. With every enable a load mux the encoder synthesized to 62,378 cells without
+# buffers and ties, against the size bar of 60,000 (1.5 times the planned 40,000). Synthesis trials
+# on the same RTL (cells without buffers and ties, inferred gates): minimum 4 flops 45,256 (340),
+# 16: 46,545 (124), 32: 48,749 (56), 64: 50,016 (47), 128: 52,283 (29). The first gated encoder
+# (120 gates of 16 flops or more, runs/encoder-cts-1.rst) met a tree builder that balanced free
+# branches against gated ones with delay chains; the flow's gate balance (gate_balance.tcl) now
+# lines each gated branch up with the free tree's port registers, as it does for the RTL's gates.
+export CLOCK_GATE_MIN_FLOPS = 32
 
 # Floorplan
 export CELL_UTILIZATION = 54
@@ -52,5 +57,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/place_repair.tcl
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
+
+# Clock tree steps of flow/common/post_cts.tcl: with the inferred clock gates, the gated branches
+# are lined up with the free tree's port registers, and the port registers are balanced between
+# setup and hold repair, as in the slice.
+export GATE_BALANCE = 1
+export PORT_CLOCK_BALANCE = 1
 
 include $(FLOW_COMMON)/partition_backend.mk

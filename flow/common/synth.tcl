@@ -71,7 +71,12 @@ set constraints [open $::env(OBJECTS_DIR)/abc.constr w]
 puts $constraints "set_driving_cell $::env(ABC_DRIVER_CELL)"
 puts $constraints "set_load $::env(ABC_LOAD_IN_FF)"
 close $constraints
-abc -script $::env(SCRIPTS_DIR)/abc_speed.script {*}$liberty_args {*}$dont_use_args \
+# SYNTH_ABC_SCRIPT names another of the flow's ABC scripts (abc_area.script), for the cell-count trials
+set abc_script $::env(SCRIPTS_DIR)/abc_speed.script
+if {[info exists ::env(SYNTH_ABC_SCRIPT)] && $::env(SYNTH_ABC_SCRIPT) ne ""} {
+  set abc_script $::env(SCRIPTS_DIR)/$::env(SYNTH_ABC_SCRIPT)
+}
+abc -script $abc_script {*}$liberty_args {*}$dont_use_args \
   -constr $::env(OBJECTS_DIR)/abc.constr -D $::env(ABC_CLOCK_PERIOD_IN_PS)
 
 # Clean up
