@@ -419,6 +419,16 @@ that the stage did not produce the figure.
      - 0
      - DRC, LVS and routing pass
      - SIGNOFF OPEN, 26 checks pass; open: slack, electrical, levels
+   * - `synth-gates-1`_
+     - slice, encoder
+     - synthesis trials for the cell bars
+     - 
+     - 
+     - 
+     - 
+     - 
+     - with gates for enables of 32 flops or more: slice 69,482 cells
+       (bar 72,000), encoder 48,749 (bar 60,000), from 99,542 and 62,377
 
 .. _first-synthesis: first-synthesis.rst
 .. _encoder-place-1: encoder-place.rst
@@ -463,3 +473,4 @@ that the stage did not produce the figure.
 .. _top-eco-5: top-eco-5.rst
 .. _top-eco-6: top-eco-6.rst
 .. _top-signoff-3: top-signoff-3.rst
+.. _synth-gates-1: synth-gates-1.rst

@@ -27,13 +27,14 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(FLOW_COMMON)/synth.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 943
 # Enables of 32 registers or more get inferred clock gates (ICGx1, test pin on scan_en), the rest
-# stay load muxes. With every enable a load mux the encoder synthesized to 62,378 cells without
+# stay load muxes. With every enable a load mux the encoder synthesized to 62,377 cells without
 # buffers and ties, against the size bar of 60,000 (1.5 times the planned 40,000). Synthesis trials
-# on the same RTL (cells without buffers and ties, inferred gates): minimum 4 flops 45,256 (340),
-# 16: 46,545 (124), 32: 48,749 (56), 64: 50,016 (47), 128: 52,283 (29). The first gated encoder
-# (120 gates of 16 flops or more, runs/encoder-cts-1.rst) met a tree builder that balanced free
-# branches against gated ones with delay chains; the flow's gate balance (gate_balance.tcl) now
-# lines each gated branch up with the free tree's port registers, as it does for the RTL's gates.
+# on the same RTL (cells without buffers and ties, inferred gates; runs/synth-gates-1.rst): minimum
+# 4 flops 45,243 (340), 16: 46,544 (124), 32: 48,749 (56), 64: 50,016 (47), 128: 52,279 (29). The
+# first gated encoder (120 gates of 16 flops or more, runs/encoder-cts-1.rst) met a tree builder
+# that balanced free branches against gated ones with delay chains; the flow's gate balance
+# (gate_balance.tcl) now lines each gated branch up with the free tree's port registers, as it
+# does for the RTL's gates.
 export CLOCK_GATE_MIN_FLOPS = 32
 
 # Floorplan

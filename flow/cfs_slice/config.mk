@@ -27,10 +27,11 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(FLOW_COMMON)/synth.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 943
 # Enables of 32 registers or more get inferred clock gates (ICGx1, test pin on scan_en), the rest
-# stay load muxes. With every enable a load mux the slice synthesized to 99,554 cells without
+# stay load muxes. With every enable a load mux the slice synthesized to 99,542 cells without
 # buffers and ties, against the size bar of 72,000 (1.5 times the planned 48,000). Synthesis trials
-# on the same RTL (cells without buffers and ties, inferred gates): minimum 4 flops 69,285 (157),
-# 8: 69,476 (159), 16: 69,769 (151), 32: 69,487 (139), 64: 69,946 (138), 128: 93,163 (18). The
+# on the same RTL (cells without buffers and ties, inferred gates; runs/synth-gates-1.rst): minimum
+# 4 flops 69,276 (175), 8: 69,465 (159), 16: 69,761 (151), 32: 69,482 (139), 64: 69,932 (138),
+# 128: 93,143 (18). The
 # first gated encoder (runs/encoder-cts-1.rst) met a tree builder that balanced free branches
 # against gated ones with delay chains; the flow's gate balance (gate_balance.tcl) now lines each
 # gated branch up with the free tree's port registers, as it does for the RTL's own gates.

@@ -106,11 +106,13 @@ namespace eval early_launch {
     set clock_means [means $block $ports]
 
     # Launch registers of the paths under the goal
-    # find_timing_paths takes -slack_max in ns and gives slack in ps; a register's startpoint is
-    # its output pin. Path ends are read before the next search, which frees them.
+    # find_timing_paths takes -slack_max in the constraints' unit (ps), as it gives slack; a
+    # register's startpoint is its output pin. Path ends are read before the next search, which
+    # frees them. (Up to the sixth top ECO the goal was passed in ns, so only failing paths were
+    # read: the probe of keep_nets.tcl found the same 6 paths under 20, 40 and 60.)
     set starts [dict create]
     foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
-                   -endpoint_path_count 1 -slack_max [expr {$goal_ps / 1000.0}]] {
+                   -endpoint_path_count 1 -slack_max $goal_ps] {
       set name [get_full_name [get_property $end startpoint]]
       if {![regexp {^(.*)/[^/]+$} $name -> inst_name]} {
         continue

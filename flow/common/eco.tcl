@@ -47,6 +47,17 @@ proc eco_report {label} {
 }
 eco_report before
 
+# Nets on near-critical paths keep their wires through a full route where ECO_KEEP_SETUP or
+# ECO_KEEP_HOLD (ps) is set with ECO_FULL_ROUTE = 1 (flow/common/keep_nets.tcl); listed here, on
+# the sign-off parasitics and before any edit
+set keep [dict create]
+if {[env_var_equals ECO_FULL_ROUTE 1] && ([env_var_exists_and_non_empty ECO_KEEP_SETUP] || \
+    [env_var_exists_and_non_empty ECO_KEEP_HOLD])} {
+  source $::env(FLOW_COMMON)/keep_nets.tcl
+  set keep [keep_nets::run [expr {[env_var_exists_and_non_empty ECO_KEEP_SETUP] ? $::env(ECO_KEEP_SETUP) : ""}] \
+    [expr {[env_var_exists_and_non_empty ECO_KEEP_HOLD] ? $::env(ECO_KEEP_HOLD) : ""}]]
+}
+
 # Note each instance's nets and place
 # A net whose pins change or move loses its wires below, so that the router takes it again.
 set block [ord::get_db_block]
@@ -415,8 +426,13 @@ global_route -end_incremental
 # the full global route below; the clock nets keep theirs, so the built tree stays as timed.
 if {[env_var_equals ECO_FULL_ROUTE 1]} {
   set full 0
+  set kept 0
   foreach net [$block getNets] {
     if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      if {[dict exists $keep [$net getName]]} {
+        incr kept
+        continue
+      }
       odb::dbWire_destroy [$net getWire]
       incr full
     }
@@ -424,7 +440,7 @@ if {[env_var_equals ECO_FULL_ROUTE 1]} {
   if {!$full} {
     utl::error FLW 946 "ECO_FULL_ROUTE: no signal net had wires"
   }
-  puts "ECO: full route, wires taken off $full more signal nets"
+  puts "ECO: full route, wires taken off $full more signal nets, $kept near-critical nets keep theirs"
 }
 
 # Guide every net without wires
