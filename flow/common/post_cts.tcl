@@ -135,5 +135,20 @@ if {[env_var_equals PORT_CLOCK_BALANCE 1]} {
 } else {
   repair_timing_helper
 }
-detailed_placement
+# Hold repair can put a buffer on an input port's net over an SRAM: in the gated encoder, hold10463
+# (smp_data[172]) stood at (11.8, 87.4) um inside transpose_1, 33 um from the nearest free row,
+# beyond the legalizer's default reach of 500 sites (27 um) and 100 rows (27 um). The reach is 60 um
+# each way here. A cell that still cannot be legalized stops the stage; the database is saved as
+# 4_1_error.odb and each cell left unplaced is printed.
+if {[catch {detailed_placement -max_displacement {60 60}} message]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
+      lassign [$inst getLocation] x y
+      puts [format "Not legalized: %s (%s) at %.3f %.3f um" [$inst getName] [[$inst getMaster] getName] \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+  }
+  orfs_write_db $::env(RESULTS_DIR)/4_1_error.odb
+  utl::error FLW 967 "detailed placement after the tree's repair failed: $message"
+}
 check_placement -verbose
