@@ -69,8 +69,12 @@ ci-early: ci-slice-place ci-encoder-place
 # late gated branch (runs/top-eco-5.rst). That name belongs to this build's clock tree: on another
 # tree the round stops with FLW 944, and the trim must be chosen again from the port skew report.
 TOP_ECO_TRIM ?= delaybuf_15_clk
+# The partitions' detailed routes take about 39 GB (slice) and 20 GB (encoder), more than this
+# machine's 47 GB together: the slice goes to its clock tree beside the encoder's whole run, and is
+# routed after it.
 layout:
-	$(MAKE) --no-print-directory -j2 finish-slice finish-encoder
+	$(MAKE) --no-print-directory -j2 cts-slice finish-encoder
+	$(MAKE) --no-print-directory finish-slice
 	signoff run signoff/cfs_encoder.toml --only parasitics --out build/signoff/eco/cfs_encoder
 	$(MAKE) --no-print-directory -f flow/Makefile.partitions eco-encoder ECO_SIGNOFF_DIR=build/signoff/eco
 	$(MAKE) --no-print-directory -f flow/Makefile.top views

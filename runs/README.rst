@@ -429,6 +429,16 @@ that the stage did not produce the figure.
      - 
      - with gates for enables of 32 flops or more: slice 69,482 cells
        (bar 72,000), encoder 48,749 (bar 60,000), from 99,542 and 62,377
+   * - `encoder-gated-1`_
+     - encoder
+     - route, whole sign-off run, recorded
+     - -24.4
+     - -85.5
+     - -0.3
+     - 0
+     - 0, DRC and LVS pass
+     - 48,749 cells (size passes), 56 inferred gates; 27 checks pass; open:
+       slack, electrical (4 pins at 323 ps)
 
 .. _first-synthesis: first-synthesis.rst
 .. _encoder-place-1: encoder-place.rst
@@ -474,3 +484,4 @@ that the stage did not produce the figure.
 .. _top-eco-6: top-eco-6.rst
 .. _top-signoff-3: top-signoff-3.rst
 .. _synth-gates-1: synth-gates-1.rst
+.. _encoder-gated-1: encoder-gated-1.rst

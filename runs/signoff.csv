@@ -10,19 +10,19 @@ cfs_encoder,bench_load_start_ns,2542
 cfs_encoder,bench_max_group_spread,10
 cfs_encoder,bench_steered40_points_per_1024,1022
 cfs_encoder,bench_unsteered_points_per_1024,1024
-cfs_encoder,cell_area_um2,9623.86
-cfs_encoder,core_area_um2,20678.4
-cfs_encoder,die_area_um2,21342.2
+cfs_encoder,cell_area_um2,8628.76
+cfs_encoder,core_area_um2,18054.9
+cfs_encoder,die_area_um2,18675.3
 cfs_encoder,excepted_endpoints,300
 cfs_encoder,exceptions,10
-cfs_encoder,hold_slack_ns,0.002093
+cfs_encoder,hold_slack_ns,-0.000322
 cfs_encoder,max_delays_ns,10.943
 cfs_encoder,period_ns,0.943
-cfs_encoder,power_mw,18.9883
-cfs_encoder,setup_slack_ns,0.00436
-cfs_encoder,synth_cells,69078
-cfs_encoder,timed_endpoints,47526
-cfs_encoder,wire_length_um,387223
+cfs_encoder,power_mw,16.5823
+cfs_encoder,setup_slack_ns,-0.024351
+cfs_encoder,synth_cells,53300
+cfs_encoder,timed_endpoints,47638
+cfs_encoder,wire_length_um,364950
 cfs_slice,bench_cycles,8818
 cfs_slice,bench_idle_end_ns,2542
 cfs_slice,bench_idle_start_ns,342
