@@ -270,11 +270,20 @@ slots of the built design.
        gate's enable was 204 ps late, and hold repair stopped at 10,892
        buffers.
      - serious
-     - Synthesis infers no clock gates, and enables are load muxes. Only the
-       gates that the plan draws remain. After the tree the scan chains are
-       stitched again by clock leaf.
-     - runs/encoder-cts-1.rst (the failing tree), and the encoder's and
-       slice's routed runs.
+     - Synthesis inferred no clock gates, and enables were load muxes. Only
+       the gates that the plan draws remained. After the tree the scan chains
+       are stitched again by clock leaf. The load muxes put both partitions
+       over their size bars (slice 99,542 cells against 72,000, encoder
+       62,377 against 60,000), so gates are inferred again for enables of 32
+       flops or more (slice 139, encoder 56; runs/synth-gates-1.rst), and the
+       gate balance (``gate_balance.tcl``) delays each early gated
+       branch to the free port registers' mean (S10).
+     - runs/encoder-cts-1.rst (the failing tree), the ungated partitions'
+       routed runs, and runs/encoder-gated-1.rst: with 56 inferred gates the
+       encoder's branches stood from -91 to 0 ps before the balance and from
+       -59 to +32 ps after it; port skew 34.9 ps and clock slew 48.9 ps pass
+       at sign-off, and size passes (48,749 cells). The slice's tree with
+       157 gates: runs/slice-gated-1.rst.
    * - S7
      - A clock gate is clocked near the top of the tree, 410 ps ahead of the
        slice's flops, so a gate whose enable settles late in the cycle misses

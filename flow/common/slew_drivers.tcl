@@ -7,11 +7,15 @@
 # margin; the routed net was not. slew_drivers::run reads the pins from sign-off's max_slew report,
 # and steps each net's driving buffer or inverter up its drive strengths (same threshold voltage)
 # until the pin's slew, on the parasitics already read, is under the target, or no stronger cell
-# is left. Resized cells are legalized by the caller, and their nets routed again.
+# is left. Resized cells are legalized by the caller, and their nets routed again. Scan flops are
+# stepped too: the gated encoder's 4 pins over the limit (323 ps) hang on one SDFHx1 port register,
+# data_pin[134], whose output net reaches its logic and the next flop's scan input
+# (runs/encoder-gated-1.rst).
 namespace eval slew_drivers {
   variable ladders {
     {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
     {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+    {SDFHx1 SDFHx2 SDFHx3 SDFHx4}
   }
 
   # Pins over the limit in a report_check_types -max_slew report
