@@ -75,5 +75,10 @@ export SRAM_CLOCK_BUFFER = 1
 # +30.4 ps at SS); each alone gave -39.9/-30.2 ps (distance) and -29.3/-11.5 ps (split).
 export CTS_BUF_DISTANCE = 40
 export CLOCK_NET_SPLIT = 80
+# A bank's RTL gate drives its SRAM and one inferred gate, a net that the tree builder leaves
+# unbuffered; with the gate placed by its enable logic that net ran about 150 um (gate slew up to
+# 598 ps, runs/slice-gated-1.rst). Clock gate outputs reaching over 60 um get a buffer chain
+# (gate_feed.tcl).
+export GATE_FEED_UM = 60
 
 include $(FLOW_COMMON)/partition_backend.mk

@@ -100,6 +100,13 @@ if {[env_var_equals SRAM_CLOCK_BUFFER 1] || [env_var_exists_and_non_empty CLOCK_
   global_connect
 }
 
+# Buffer clock gate outputs that reach far sinks (GATE_FEED_UM, see gate_feed.tcl)
+if {[env_var_exists_and_non_empty GATE_FEED_UM]} {
+  source $::env(FLOW_COMMON)/gate_feed.tcl
+  gate_feed::run $::env(GATE_FEED_UM) [expr {[env_var_exists_and_non_empty CTS_BUF_DISTANCE] ? \
+    $::env(CTS_BUF_DISTANCE) : 40}]
+}
+
 # Stitch the chains again by clock leaf
 source $::env(FLOW_COMMON)/scan_restitch.tcl
 

@@ -30,6 +30,33 @@ foreach line [split [read $stream] "\n"] {
 close $stream
 puts "Route fix: [llength $boxes] markers in $report"
 
+# ROUTE_FIX_PINS names a file of pins (instance/pin, one a line) that the detailed router found
+# without an access point (DRT-1231, which stops it): each pin's box counts as a marker. The gated
+# encoder's ECO stopped so on the scan enable pin of a flop beside its changed cells
+# (runs/encoder-gated-1.rst).
+if {[env_var_exists_and_non_empty ROUTE_FIX_PINS] && [file exists $::env(ROUTE_FIX_PINS)]} {
+  set insts [dict create]
+  foreach inst [$block getInsts] {
+    dict set insts [string map {\\ {}} [$inst getName]] $inst
+  }
+  set stream [open $::env(ROUTE_FIX_PINS)]
+  foreach name [split [string trim [read $stream]] "\n"] {
+    set name [string map {\\ {}} [string trim $name]]
+    if {$name eq ""} {
+      continue
+    }
+    if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name] || ![dict exists $insts $inst_name] || \
+        [[dict get $insts $inst_name] findITerm $pin_name] eq "NULL"} {
+      utl::error FLW 983 "route fix: no pin $name"
+    }
+    set box [[[dict get $insts $inst_name] findITerm $pin_name] getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    puts "Route fix: pin $name without an access point counts as a marker"
+  }
+  close $stream
+}
+
 proc near_marker {x0 y0 x1 y1} {
   foreach box $::boxes {
     lassign $box bx0 by0 bx1 by1
@@ -143,6 +170,14 @@ foreach net $nets {
 puts "Route fix: $left of [llength $nets] nets still without wires"
 if {$left} {
   utl::error FLW 982 "$left nets are left unrouted"
+}
+
+# ROUTE_FIX_FILL = 1: the input is an ECO's database before its detailed route (5_4_eco_placed.odb,
+# fillers taken out), so the fillers go back in here, as eco.tcl does after its own route
+if {[env_var_equals ROUTE_FIX_FILL 1]} {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
 }
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
