@@ -439,6 +439,16 @@ that the stage did not produce the figure.
      - 0, DRC and LVS pass
      - 48,749 cells (size passes), 56 inferred gates; 27 checks pass; open:
        slack, electrical (4 pins at 323 ps)
+   * - `slice-gated-1`_
+     - slice
+     - route, whole sign-off run, recorded
+     - -30.7
+     - 
+     - -20.9
+     - 0
+     - 0, DRC and LVS pass
+     - 69,482 cells (size passes), 139 inferred gates; 23 checks pass; open:
+       slack, clocks (89.7 ps), electrical (bank gate outputs unbuffered)
 
 .. _first-synthesis: first-synthesis.rst
 .. _encoder-place-1: encoder-place.rst
@@ -485,3 +495,4 @@ that the stage did not produce the figure.
 .. _top-signoff-3: top-signoff-3.rst
 .. _synth-gates-1: synth-gates-1.rst
 .. _encoder-gated-1: encoder-gated-1.rst
+.. _slice-gated-1: slice-gated-1.rst

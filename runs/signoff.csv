@@ -34,19 +34,19 @@ cfs_slice,bench_load_start_ns,2542
 cfs_slice,bench_max_group_spread,10
 cfs_slice,bench_steered40_points_per_1024,1022
 cfs_slice,bench_unsteered_points_per_1024,1024
-cfs_slice,cell_area_um2,16575.9
-cfs_slice,core_area_um2,41137.5
-cfs_slice,die_area_um2,42018.4
+cfs_slice,cell_area_um2,13473.6
+cfs_slice,core_area_um2,33897.6
+cfs_slice,die_area_um2,34697.6
 cfs_slice,excepted_endpoints,296
 cfs_slice,exceptions,10
-cfs_slice,hold_slack_ns,-0.00559
+cfs_slice,hold_slack_ns,-0.020897
 cfs_slice,max_delays_ns,10.943
 cfs_slice,period_ns,0.943
-cfs_slice,power_mw,46.1958
-cfs_slice,setup_slack_ns,-0.021821
-cfs_slice,synth_cells,109450
-cfs_slice,timed_endpoints,68326
-cfs_slice,wire_length_um,767800
+cfs_slice,power_mw,39.2814
+cfs_slice,setup_slack_ns,-0.030665
+cfs_slice,synth_cells,75498
+cfs_slice,timed_endpoints,68604
+cfs_slice,wire_length_um,660457
 cfs_top,bench_cycles,8818
 cfs_top,bench_idle_end_ns,2542
 cfs_top,bench_idle_start_ns,342
