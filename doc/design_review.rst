@@ -595,4 +595,26 @@ slots of the built design.
      - runs/top-eco-4.rst, runs/top-eco-5.rst, runs/top-eco-6.rst,
        runs/top-signoff-3.rst. Open: the setup miss left (-18.2 ps at 5
        endpoints), 2 slew pins, and an incremental ECO route that ends clean
-       after a routed top is read back.
+       after a routed top is read back. Found since: ``early_launch.tcl``
+       passed its goal to ``find_timing_paths -slack_max`` in ns where the
+       command reads the constraints' unit (ps), so it read only failing
+       paths (a probe found the same 6 paths under 20, 40 and 60); fixed.
+       ``flow/common/keep_nets.tcl`` lets a full ECO route keep the wires of
+       the nets on paths under a setup or hold goal (on the fifth ECO's top,
+       4,462 nets under 60 ps setup, 1,831 under 20 ps hold); not yet run in
+       an ECO.
+   * - S29
+     - With clock gates inferred, each bank's RTL gate in the slice drives
+       only its SRAM's clock pin and one inferred gate, behind which all the
+       bank's registers hang. The tree builder built nothing on that one-sink
+       net, and the placer had put the bank gate beside its enable logic, up
+       to 154 um from its sinks: 350 to 489 ps of slew at the bank gates'
+       outputs, 356 to 598 ps at the inferred gates' clock pins, and those
+       gates' registers clocked 39 to 89 ps late.
+     - serious
+     - ``flow/common/gate_feed.tcl`` (``GATE_FEED_UM`` = 60) puts a chain of
+       the tree's buffers on each clock gate output that reaches over 60 um,
+       after the SRAM clock pins are back and before the gate balance.
+     - runs/slice-gated-1.rst (the failing slice; the tree-stage trial added
+       22 buffers on the 8 bank gates and brought the late branches to +40.1
+       ps). Open: the slice routed with it.
