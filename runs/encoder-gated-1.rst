@@ -75,3 +75,27 @@ DRC, LVS, equivalence, gate-level simulation, crossings, clocks, routing,
 grid and IR pass. The timing misses are of the size that the encoder's
 scripted ECO mended before (encoder-eco-2); the slew misses go to its ECO's
 slew step (``ENCODER_ECO_SETTINGS`` in ``flow/Makefile.partitions``).
+
+ECO, stopped
+------------
+
+``make -f flow/Makefile.partitions eco-encoder ECO_SIGNOFF_DIR=build/signoff
+ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5`` on this run's parasitics. A first
+start was stopped before its detailed route, since ``slew_drivers.tcl``
+stepped only buffers and inverters and left the 4 pins over (their driver is
+the scan flop ``data_pin[134]``); scan flops are now stepped too. The second
+start (``PARTITION_CORES=6``): estimate setup -24.4 to +10.3 ps, hold +6.9 ps,
+``data_pin[134]`` SDFHx1 to SDFHx2 (323.0 to 180.8 ps), 961 nets to route
+again. Its detailed route stopped 3.5 minutes into the first pass with
+DRT-1231: the pin ``lane[2].packer.collect.row[8][24]$_DFFE_PP_/SE`` had no
+access point.
+
+The routing repair for that case (``access_fix`` in
+``flow/Makefile.partitions``, run here on the stopped ECO's log and database
+with the same steps as the target) routed the 961 nets and the 201 nets
+within 2 um of that pin from the database before the route: 4,919 violations
+after the first pass, then 659, 598, 511, 511, all metal spacing on M1 (203)
+and M2 (308). That is the signature that the top's ECO routes met after a
+routed top was read back (review row S28). It was stopped at the plateau to
+end the session with no run going. The encoder of record stays the routed
+encoder above; the ECO's edits are not adopted.

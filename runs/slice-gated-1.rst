@@ -97,5 +97,46 @@ database (``build/flow/cfs_slice_gf``) added 22 buffers on the 8 bank gates
 left the gated branches from -15.9 to +40.1 ps, against +88.8 ps without it.
 The long gated leaf nets (clock slew) are a separate cause: the inferred
 gates group registers by enable across the fill groups, so their leaves span
-up to 60 um, under ``CLOCK_NET_SPLIT`` = 80; a trial with 50 is in
-runs/slice-gated-1.rst's next section when it has run.
+up to 60 um, under ``CLOCK_NET_SPLIT`` = 80.
+
+Tree-stage trials
+-----------------
+
+Both from this slice's placed database, ``do-cts`` at 4 threads in folders of
+their own, with the gate feed; figures from the flow's estimate after its
+repair:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Tree
+     - Setup after repair
+     - Hold after repair
+     - Gated branches after the balance
+     - Mean arrival
+   * - as routed (no gate feed, split 80)
+     - -50.8 ps (``root_gate.gate/ENA``)
+     - -11.8 ps, 2,757 buffers
+     - -15.9 to +88.8 ps
+     - 611.1 ps
+   * - gate feed, split 80 (``cfs_slice_gf``)
+     - -50.8 ps (``root_gate.gate/ENA``)
+     - -12.6 ps, 2,118 buffers
+     - -15.9 to +40.1 ps
+     - 609.7 ps
+   * - gate feed, split 50 (``cfs_slice_gf50``)
+     - -5.2 ps (``root_gate.gate/ENA``, 1 endpoint)
+     - -35.5 ps (``rq_steps_pin[21]``), 1,651 buffers
+     - -16.0 to +91.7 ps
+     - 661.0 ps
+
+The root gate's enable binds setup: the gated tree is deeper than the ungated
+one (mean arrival 611 against 533 ps), and the root gate is clocked near the
+root, so its enable has less of the cycle (review row S7). The split at 50 um
+adds buffer levels (mean arrival +51 ps); with the registers clocked later
+against the root gate the enable met within 5.2 ps, but the port registers
+moved too and the input pins lost hold (which part of the tree took the new
+levels was not read). Neither trial was routed; the next build of the slice starts from the
+tree with the gate feed, and the split and the root gate's enable path are to
+be settled there.
