@@ -602,7 +602,12 @@ slots of the built design.
        ``flow/common/keep_nets.tcl`` lets a full ECO route keep the wires of
        the nets on paths under a setup or hold goal (on the fifth ECO's top,
        4,462 nets under 60 ps setup, 1,831 under 20 ps hold); not yet run in
-       an ECO.
+       an ECO. The gated encoder's ECO met the same faults: DRT-1231 on a
+       flop's scan enable pin, then 511 M1/M2 spacing violations in the
+       routing repair. A probe that read the encoder's own clean route back
+       and routed only five two-pin nets stopped on the same DRT-1231 on the
+       same pin (runs/encoder-gated-1.rst): reading a routed block back alone
+       takes that pin's access away, with no cell changed.
    * - S29
      - With clock gates inferred, each bank's RTL gate in the slice drives
        only its SRAM's clock pin and one inferred gate, behind which all the

@@ -99,3 +99,18 @@ and M2 (308). That is the signature that the top's ECO routes met after a
 routed top was read back (review row S28). It was stopped at the plateau to
 end the session with no run going. The encoder of record stays the routed
 encoder above; the ECO's edits are not adopted.
+
+Read-back probe
+---------------
+
+``flow/common/readback_probe.tcl`` (run with ``READBACK_NETS=5
+READBACK_ITERS=2`` in ``build/flow/cfs_encoder_rbp``, 12 threads) read this
+encoder's own clean route (``5_route.odb``), took the wires off the first five
+two-pin signal nets of the database, guided only those (21 guides) and
+started a detailed route. It stopped 1.5 minutes into the first pass with the
+same DRT-1231 on the same pin, ``lane[2].packer.collect.row[8][24]$_DFFE_PP_/SE``.
+No cell had changed, so the pin's lost access comes from reading the routed
+block back, not from the ECO's edits: the router computes pin access again
+with the routed wires in place. This is the first direct evidence on the
+read-back faults of review row S28; the M1/M2 spacing plateau was not reached
+in this probe, which stopped on the access error first.
