@@ -607,7 +607,12 @@ slots of the built design.
        routing repair. A probe that read the encoder's own clean route back
        and routed only five two-pin nets stopped on the same DRT-1231 on the
        same pin (runs/encoder-gated-1.rst): reading a routed block back alone
-       takes that pin's access away, with no cell changed.
+       takes that pin's access away, with no cell changed. Routing again the
+       201 nets within 2 um of that pin on the same read-back, with no cell
+       changed, met 264 M1 and 317 to 335 M2 spacing violations that did not
+       fall in its second pass: the M1/M2 set also comes from the read-back
+       and a partial route, not from the edits. Their places are not yet
+       read.
    * - S29
      - With clock gates inferred, each bank's RTL gate in the slice drives
        only its SRAM's clock pin and one inferred gate, behind which all the

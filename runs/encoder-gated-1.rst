@@ -114,3 +114,14 @@ block back, not from the ECO's edits: the router computes pin access again
 with the routed wires in place. This is the first direct evidence on the
 read-back faults of review row S28; the M1/M2 spacing plateau was not reached
 in this probe, which stopped on the access error first.
+
+A second probe ran ``flow/common/route_fix.tcl`` on the same clean route read
+back, with that pin as its only marker (``ROUTE_FIX_PINS``, 2 um): 201 nets
+routed again, as in the ECO's routing repair, but with no cell changed. The
+first pass counted 1,314 violations, 264 of them metal spacing on M1 and 335
+on M2; the second 609, with M1 spacing unchanged at 264 and M2 at 317. It was
+stopped there, at 01:08, to end the session with no run going. So the M1/M2
+spacing set that stops the ECO routes also comes from the read-back and a
+partial route alone, not from the ECO's edits (review row S28). The router's
+report of those markers was not written (the run was stopped), so their
+places and nets are not yet read.
