@@ -261,15 +261,24 @@ raises the look-ahead to seven cycles.
 
 **Request queue.** A request accepted in cycle 0 reaches the slice's pin
 register at edge 3 and frees its entry at the copy, which loads the ``rq_free``
-pin register at edge 6. The top counts the pulse into its room at once and can
-raise ``req_ready`` for cycle 7. Seven requests are therefore in flight at one
-point a cycle, and the queue holds 8, which leaves one entry of margin.
+pin register at edge 6. The top registers the pulse at edge 7, 800 um from the
+far slices, counts it into its room and can raise ``req_ready`` for cycle 8.
+Eight requests are therefore in flight at one point a cycle, and the queue
+holds 9, which leaves one entry of margin. The margin absorbs a point that
+waits one cycle for decoded samples in one slice, which would otherwise drop
+``req_ready`` for a cycle. The ``queue_margin`` run reads three unsteered lines
+from each of 24 events and fails on any such cycle.
 
 **Output queue.** A point enters the queue at the copy (edge 6) and leaves at
-the read into the gather pin register (edge 9). The room check counts the issue
-pulse, so a copy can take the freed room at edge 9 and three entries keep one
-point a cycle. The other five let a slice run ahead while another slice waits
-for a bank.
+the read into the gather pin register (edge 10), after the top has registered
+``rd_ready`` (edge 7) and decided the issue (edge 8). The room check counts the
+issue pin register, so a copy can take the room freed at edge 10 and four
+entries keep one point a cycle. The other four let a slice run ahead while
+another slice waits for a bank.
+
+**Line setup.** The top registers ``setup_done`` like ``rq_free``, which adds
+one cycle to every line setup. The ``lines`` run measures 32 cycles at start
+group 0 against the bound of 64.
 
 **Word window.** The widest block (channel 1 to 3 at W = 15, 124 bits) can
 touch three words, and the decoders see the three words at the window's cursor

@@ -432,6 +432,7 @@ module cfs_tb;
     int drain_count;
     int credits_owed;
     int manual_credits;
+    int consumer_extra;
     bit active_seen;
     longint active_rise_cycle;
     longint first_credit_cycle;
@@ -561,7 +562,7 @@ module cfs_tb;
                 end
                 points_out++;
                 consumer_fill++;
-                if (consumer_auto && consumer_fill > CONSUMER_ENTRIES)
+                if (consumer_auto && consumer_fill > CONSUMER_ENTRIES + consumer_extra)
                     fail("more points than the consumer gave credits for");
             end
         end
@@ -1017,6 +1018,13 @@ module cfs_tb;
                                channel, position, block_width(slot, channel, position), width));
         endfunction
 
+        // Fill a slot with random block widths from low to high
+        static function automatic void make_width_event(int slot, int low, int high);
+            for (int channel = 0; channel < CHANNELS; channel++)
+                for (int position = 0; position < SAMPLES / 8; position++)
+                    set_block(slot, channel, position, random_range(low, high));
+        endfunction
+
         static function automatic void copy_event(int from_slot, int to_slot);
             for (int i = 0; i < CHANNELS * SAMPLES; i++)
                 event_sample[to_slot][i / SAMPLES][i % SAMPLES] = event_sample[from_slot][i / SAMPLES][i % SAMPLES];
@@ -1468,6 +1476,65 @@ module cfs_tb;
             phase("status");
             check_status("workload");
             check_buffer_states(0, 0, "workload");
+        endtask
+
+        // ------------------------------------------------------------------
+        // Run: request queue margin
+
+        // Read three unsteered lines from each of many events, the next event filling alongside,
+        // with every credit held, and fail on any cycle inside them in which req_ready is low
+        // while a credit is held.
+        static task automatic run_queue_margin();
+            int rounds;
+            int slot;
+            int first_line;
+            int line;
+            longint stalls;
+
+            if (!$value$plusargs("rounds=%d", rounds))
+                rounds = 24;
+            reset_all();
+
+            // Hold 63 credits, 47 of them beyond the consumer's own entries
+            consumer_extra = 63 - CONSUMER_ENTRIES;
+            manual_credits = consumer_extra;
+            tick(consumer_extra + 4);
+
+            make_noise_event(0, 1000, 24);
+            queue_event(0);
+            for (int round = 0; round < rounds; round++) begin
+                slot = round % 2;
+                phase($sformatf("round %0d", round));
+                if (round + 1 < rounds) begin
+                    make_noise_event(1 - slot, 1000, 24);
+                    queue_event(1 - slot);
+                end
+                req_hold = 1'b1;
+                first_line = queue_geometry_line(KIND_UNSTEERED, 0.0, 5.0, 0.0, 0, 1'b0);
+                line = queue_geometry_line(KIND_UNSTEERED, -1.5, 5.0, 0.0, 0, 1'b0);
+                line = queue_geometry_line(KIND_UNSTEERED, 1.5, 5.0, 0.0, 0, 1'b1);
+                release_lines_readable(slot, first_line);
+                for (int l = first_line + 1; l < line_count; l++)
+                    line_setup_known[l] = 1'b1;
+                wait_drained();
+            end
+            wait_streams_idle();
+
+            phase("figures");
+            check_lines(0, line_count - 1);
+            for (int l = 0; l < line_count; l++)
+                if (line_points[l] != line_last_accept[l] - line_first_accept[l] + 1)
+                    $display("line %0d: %0d points in %0d cycles", l, line_points[l],
+                             line_last_accept[l] - line_first_accept[l] + 1);
+            stalls = stalls_with_credit[KIND_UNSTEERED];
+            $display("stall cycles inside unsteered lines: %0d with no credit held, %0d with a credit held",
+                     stalls_without_credit[KIND_UNSTEERED], stalls);
+            if (stalls != 0)
+                fail($sformatf("req_ready low in %0d cycles of unsteered lines with a credit held", stalls));
+
+            phase("status");
+            check_status("queue margin");
+            check_buffer_states(0, 0, "queue margin");
         endtask
 
         // ------------------------------------------------------------------
@@ -2326,6 +2393,7 @@ module cfs_tb;
         static task automatic run_test();
             case (test_name)
                 "workload": run_workload();
+                "queue_margin": run_queue_margin();
                 "lines": run_lines();
                 "overflow": run_overflow();
                 "spread": run_spread();
@@ -2376,6 +2444,7 @@ module cfs_tb;
         drain_count = 0;
         credits_owed = 0;
         manual_credits = 0;
+        consumer_extra = 0;
         active_seen = 1'b0;
         active_rise_cycle = -1;
         first_credit_cycle = -1;

@@ -40,17 +40,20 @@ module cfs_slice_read (
     genvar t;
 
     // Pipeline control: request queue, index stage, check stage
-    reg  [3:0] queue_count;
-    reg  [7:0] queue_write;
-    reg  [7:0] queue_read;
-    reg  [8:0] head_select;
-    reg        index_valid;
-    reg        check_valid;
-    reg        setup_active;
-    wire       head_setup;
-    wire       copy;
+    // Nine entries: the top counts a freed entry one cycle late, so eight requests are in flight
+    localparam DEPTH = 9;
 
-    wire queue_empty = head_select[8];
+    reg  [3:0]       queue_count;
+    reg  [DEPTH-1:0] queue_write;
+    reg  [DEPTH-1:0] queue_read;
+    reg  [DEPTH:0]   head_select;
+    reg              index_valid;
+    reg              check_valid;
+    reg              setup_active;
+    wire             head_setup;
+    wire             copy;
+
+    wire queue_empty = head_select[DEPTH];
     wire head_valid = rq_valid | ~queue_empty;
     wire check_free = ~check_valid | copy;
     wire index_advance = index_valid & check_free;
@@ -60,26 +63,26 @@ module cfs_slice_read (
     wire setup_complete = setup_active & setup_done;
     wire pop = take_point | start_setup;
 
-    // Select the head for the next cycle ahead, bit 8 for the pin register
-    wire [3:0] next_count = queue_count + {3'd0, rq_valid} - {3'd0, pop};
-    wire [7:0] next_read = pop ? {queue_read[6:0], queue_read[7]} : queue_read;
-    wire       next_empty = next_count == 4'd0;
+    // Select the head for the next cycle ahead, the top bit for the pin register
+    wire [3:0]       next_count = queue_count + {3'd0, rq_valid} - {3'd0, pop};
+    wire [DEPTH-1:0] next_read = pop ? {queue_read[DEPTH-2:0], queue_read[DEPTH-1]} : queue_read;
+    wire             next_empty = next_count == 4'd0;
 
     always @(posedge clk) begin
         if (reset) begin
             queue_count <= 4'd0;
-            queue_write <= 8'd1;
-            queue_read <= 8'd1;
-            head_select <= 9'h100;
+            queue_write <= {{(DEPTH-1){1'b0}}, 1'b1};
+            queue_read <= {{(DEPTH-1){1'b0}}, 1'b1};
+            head_select <= {1'b1, {DEPTH{1'b0}}};
             index_valid <= 1'b0;
             check_valid <= 1'b0;
         end else begin
             queue_count <= next_count;
             if (rq_valid) begin
-                queue_write <= {queue_write[6:0], queue_write[7]};
+                queue_write <= {queue_write[DEPTH-2:0], queue_write[DEPTH-1]};
             end
             queue_read <= next_read;
-            head_select <= {next_empty, next_read & {8{~next_empty}}};
+            head_select <= {next_empty, next_read & {DEPTH{~next_empty}}};
             index_valid <= take_point | (index_valid & ~index_advance);
             check_valid <= index_advance | (check_valid & ~copy);
         end
@@ -90,10 +93,11 @@ module cfs_slice_read (
     // muxes, which saves a mux on every bit. Their data needs no reset,
     // since the valid flags above qualify it.
     wire [38:0] arriving = {rq_setup, rq_line_start, rq_event, rq_group, rq_steps};
-    wire [38:0] queue_entry [0:7];
+    wire [38:0] queue_entry [0:DEPTH-1];
+    reg  [38:0] head_entries;
 
     generate
-        for (k = 0; k < 8; k = k + 1) begin : request
+        for (k = 0; k < DEPTH; k = k + 1) begin : request
             wire       entry_clk;
             reg [38:0] entry;
 
@@ -113,9 +117,15 @@ module cfs_slice_read (
     endgenerate
 
     // Take an entry straight from the pin register when the queue is empty
-    wire [38:0] head = ({39{head_select[8]}} & arriving)
-                     | queue_entry[0] | queue_entry[1] | queue_entry[2] | queue_entry[3]
-                     | queue_entry[4] | queue_entry[5] | queue_entry[6] | queue_entry[7];
+    integer q;
+
+    always @(*) begin
+        head_entries = {39{head_select[DEPTH]}} & arriving;
+        for (q = 0; q < DEPTH; q = q + 1)
+            head_entries = head_entries | queue_entry[q];
+    end
+
+    wire [38:0] head = head_entries;
     wire        head_line_start = head[37];
     wire        head_event = head[36];
     wire [3:0]  head_group = head[35:32];
