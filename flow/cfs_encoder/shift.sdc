@@ -16,10 +16,6 @@ create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 28 [get_clocks ring_clk]
 set_clock_uncertainty -hold 10 [get_clocks ring_clk]
 
-# Shift selected
-# Every scan mux takes its scan input and every clock gate is held open by its test pin.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads outside the block
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
 set_load 5 [all_outputs]
@@ -70,6 +66,10 @@ set_input_delay {*}$core -max [expr {0.40 * $core_period}] $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
 set_output_delay {*}$core -max [expr {0.40 * $core_period}] $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
+# scan_en falls before each capture pulse and rises after it, and drives scan flops and clock
+# gates of both clocks, so it is timed as an input of both.
+set_input_delay {*}$ring -max [expr {0.40 * $ring_period}] -add_delay [get_ports scan_en]
+set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring -max [expr {0.40 * $ring_period}] [get_ports {scan_in[8]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$ring -max [expr {0.40 * $ring_period}] [get_ports {scan_out[8]}]
