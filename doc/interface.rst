@@ -134,6 +134,7 @@ of the beat (bits ``16l+15:16l`` of the stream's 64 bits) holds channel
 The store takes beats from all four streams together, one from each stream in
 the same cycle. Each stream has its own two-entry input buffer behind
 ``smp_ready[k]``, so a stream may run up to two beats ahead of the others.
+A beat may be withdrawn or changed before it is taken.
 
 .. list-table:: Encoder input behaviour
    :header-rows: 1
@@ -299,8 +300,8 @@ between lines, and a request with line_start high inside a line, set
 STATUS.protocol_error of the top. The second kind is taken as an ordinary
 point.
 
-``req_data`` must stay unchanged while ``req_valid`` is high and ``req_ready``
-low. Inside a line, ``req_ready`` is high whenever a credit is held and every
+Once ``req_valid`` is high, it must stay high, with ``req_data`` unchanged,
+until the request is taken. Inside a line, ``req_ready`` is high whenever a credit is held and every
 slice's request queue has room.
 
 .. list-table:: Line setup bound
@@ -321,8 +322,11 @@ Points leave in the order in which they were accepted, each as one cycle of
 ``out_valid`` with its 64 samples on ``out_data``. The latency of a point is
 the number of cycles from the cycle in which it is accepted (``req_valid`` and
 ``req_ready`` high) to the cycle in which its ``out_valid`` is high. It is at
-most 14 cycles for every point whose samples do not wait for a bank, and
-that includes the first point of every line.
+most 14 cycles for every point whose fetches meet no bank conflict (an encoder
+write or another group's fetch on the same bank in one cycle), and that
+includes the first point of every line. Every accepted point leaves. One whose
+fetches meet a bank conflict has no fixed bound. A point is issued four cycles
+before its ``out_valid``.
 
 The top holds a credit count, 0 after core reset, at most 63. One
 ``out_credit`` pulse adds one credit while ``out_active`` is high, and is

@@ -291,9 +291,8 @@ request and grant, SRAM read, SRAM output register).
 Latency
 ~~~~~~~
 
-Latency is counted from the cycle in which a request is accepted to the cycle
-in which its ``out_valid`` is high, for a point whose samples are already
-decoded. The edges below are counted from the end of the acceptance cycle.
+The pipeline below gives the latency that the interface document bounds. The
+edges are counted from the end of the acceptance cycle.
 
 .. list-table::
    :header-rows: 1
