@@ -55,11 +55,19 @@ ci-encoder-place:
 
 ci-early: ci-slice-place ci-encoder-place
 	$(MAKE) --no-print-directory -f flow/Makefile.top early-top-synth
+	$(MAKE) --no-print-directory scan-enable SCAN_ENABLE_ODB=ci/results/3_3_place_gp.odb
+
+# Scan enable timed from its port to every SE pin in shift mode, on each partition
+SCAN_ENABLE_ODB ?= results/6_final.odb
+
+scan-enable:
+	bash scripts/scan_enable.sh cfs_slice build/flow/cfs_slice/$(SCAN_ENABLE_ODB)
+	bash scripts/scan_enable.sh cfs_encoder build/flow/cfs_encoder/$(SCAN_ENABLE_ODB)
 
 # Whole sign-off, from a clean checkout
 # Partitions to GDS, their views one corner per session, the top to GDS, the sign-off command
 # on every level, then the project's own checks. It takes hours and runs outside CI.
-.PHONY: signoff layout signoff-runs own-checks handoff
+.PHONY: signoff layout signoff-runs own-checks handoff scan-enable
 
 # The encoder's and the top's last misses are mended by timing ECOs on their routed databases,
 # which read the parasitics (and the top's slew report) of a sign-off run on them. The slice of
@@ -94,6 +102,7 @@ signoff-runs:
 
 own-checks:
 	$(MAKE) --no-print-directory scan-flush
+	$(MAKE) --no-print-directory scan-enable
 	$(MAKE) --no-print-directory flat-timing
 	$(MAKE) --no-print-directory targets
 	bash scripts/xcheck.sh
