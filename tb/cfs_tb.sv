@@ -1537,6 +1537,128 @@ module cfs_tb;
             check_buffer_states(0, 0, "queue margin");
         endtask
 
+
+        // ------------------------------------------------------------------
+        // Run: bursty widths
+
+        // Give every channel runs of wide and narrow block positions, with each group stream kept
+        // to a width sum of 1,900 so that it fits its 16,384 bits
+        static function automatic void make_bursty_event(int slot, int run_length);
+            int widths [4 * POSITIONS];
+            int total;
+            int pick;
+            for (int stream = 0; stream < 16; stream++) begin
+                total = 0;
+                for (int b = 0; b < 4 * POSITIONS; b++) begin
+                    if ((b / 4 / run_length) % 2 == 0)
+                        widths[b] = random_range(12, 14);
+                    else
+                        widths[b] = random_range(0, 2);
+                    total += widths[b];
+                end
+
+                // Narrow random blocks until the sum fits
+                while (total > 1900) begin
+                    pick = random_range(0, 4 * POSITIONS - 1);
+                    if (widths[pick] > 12 || (widths[pick] > 0 && widths[pick] <= 2)) begin
+                        widths[pick]--;
+                        total--;
+                    end
+                end
+
+                for (int b = 0; b < 4 * POSITIONS; b++)
+                    set_block(slot, 4 * stream + b % 4, b / 4, widths[b]);
+            end
+        endfunction
+
+        // Read the five workload lines at start group 0 from one bursty event per run length,
+        // each event alone in the store and with 63 credits held, and hold every line to the
+        // throughput targets
+        static task automatic run_bursty();
+            int run_lengths [3];
+            int first_line;
+            int line;
+            int slot;
+            longint span;
+            longint rate;
+            longint worst [3][3];
+            int latency [3];
+            int data_errors;
+
+            run_lengths = '{2, 4, 8};
+            reset_all();
+
+            // Hold 63 credits, 47 of them beyond the consumer's own entries
+            consumer_extra = 63 - CONSUMER_ENTRIES;
+            manual_credits = consumer_extra;
+            tick(consumer_extra + 4);
+
+            for (int r = 0; r < 3; r++) begin
+                slot = r;
+                phase($sformatf("runs of %0d positions", run_lengths[r]));
+                make_noise_event(slot, 1000, 24);
+                data_errors = errors;
+                make_bursty_event(slot, run_lengths[r]);
+                report_event(slot, $sformatf("bursty %0d", run_lengths[r]));
+                if (errors != data_errors || event_overflows(slot)) begin
+                    fail("bursty test data does not fit");
+                    finish_run();
+                end
+                queue_event(slot);
+
+                // Queue the lines only once the event is readable, so that no event fills alongside
+                req_hold = 1'b1;
+                first_line = queue_geometry_line(KIND_UNSTEERED, 0.0, 5.0, 0.0, 0, 1'b0);
+                line = queue_geometry_line(KIND_STEERED, 0.0, 5.0, 40.0, 0, 1'b0);
+                line = queue_geometry_line(KIND_UNSTEERED, -1.5, 5.0, 0.0, 0, 1'b0);
+                line = queue_geometry_line(KIND_STEERED, 0.0, 5.0, -40.0, 0, 1'b0);
+                line = queue_geometry_line(KIND_UNSTEERED, 1.5, 5.0, 0.0, 0, 1'b1);
+                release_lines_readable(slot, first_line);
+                for (int l = first_line + 1; l < line_count; l++)
+                    line_setup_known[l] = 1'b1;
+                wait_drained();
+
+                // Report every line and keep the lowest rate of each kind
+                worst[r][KIND_UNSTEERED] = 1024;
+                worst[r][KIND_STEERED] = 1024;
+                latency[r] = 0;
+                for (int l = first_line; l < line_count; l++) begin
+                    span = line_last_accept[l] - line_first_accept[l] + 1;
+                    rate = line_points[l] * 1024 / span;
+                    $display("line %0d kind %0d, runs of %0d: %0d points in %0d cycles (%0d per 1,024), worst latency %0d",
+                             l, line_kind[l], run_lengths[r], line_points[l], span, rate, line_max_latency[l]);
+                    if (line_kind[l] != KIND_OTHER && rate < worst[r][line_kind[l]])
+                        worst[r][line_kind[l]] = rate;
+                    if (line_kind[l] == KIND_UNSTEERED && line_max_latency[l] > latency[r])
+                        latency[r] = line_max_latency[l];
+                end
+
+                // Fail once for each kind of line that misses its target
+                if (worst[r][KIND_UNSTEERED] < UNSTEERED_RATE)
+                    fail($sformatf("runs of %0d: unsteered line at %0d points per 1,024 cycles, below %0d",
+                                   run_lengths[r], worst[r][KIND_UNSTEERED], UNSTEERED_RATE));
+                if (worst[r][KIND_STEERED] < STEERED_RATE)
+                    fail($sformatf("runs of %0d: steered line at %0d points per 1,024 cycles, below %0d",
+                                   run_lengths[r], worst[r][KIND_STEERED], STEERED_RATE));
+            end
+            wait_streams_idle();
+
+            phase("figures");
+            check_lines(0, line_count - 1);
+            for (int r = 0; r < 3; r++) begin
+                figure($sformatf("bursty%0d_unsteered_points_per_1024", run_lengths[r]), worst[r][KIND_UNSTEERED]);
+                figure($sformatf("bursty%0d_steered40_points_per_1024", run_lengths[r]), worst[r][KIND_STEERED]);
+                figure($sformatf("bursty%0d_latency_cycles", run_lengths[r]), latency[r]);
+            end
+            $display("stall cycles inside unsteered lines: %0d with no credit held, %0d with a credit held",
+                     stalls_without_credit[KIND_UNSTEERED], stalls_with_credit[KIND_UNSTEERED]);
+            $display("stall cycles inside steered lines: %0d with no credit held, %0d with a credit held",
+                     stalls_without_credit[KIND_STEERED], stalls_with_credit[KIND_STEERED]);
+
+            phase("status");
+            check_status("bursty");
+            check_buffer_states(0, 0, "bursty");
+        endtask
         // ------------------------------------------------------------------
         // Run: line starts, setup and protocol
 
@@ -2394,6 +2516,7 @@ module cfs_tb;
             case (test_name)
                 "workload": run_workload();
                 "queue_margin": run_queue_margin();
+                "bursty": run_bursty();
                 "lines": run_lines();
                 "overflow": run_overflow();
                 "spread": run_spread();
