@@ -1584,8 +1584,12 @@ module cfs_tb;
             longint worst [3][3];
             int latency [3];
             int data_errors;
+            int only;
 
+            // Take one run length alone with +runs=N
             run_lengths = '{2, 4, 8};
+            if (!$value$plusargs("runs=%d", only))
+                only = 0;
             reset_all();
 
             // Hold 63 credits, 47 of them beyond the consumer's own entries
@@ -1594,6 +1598,11 @@ module cfs_tb;
             tick(consumer_extra + 4);
 
             for (int r = 0; r < 3; r++) begin
+                worst[r][KIND_UNSTEERED] = 1024;
+                worst[r][KIND_STEERED] = 1024;
+                latency[r] = 0;
+                if (only != 0 && only != run_lengths[r])
+                    continue;
                 slot = r;
                 phase($sformatf("runs of %0d positions", run_lengths[r]));
                 make_noise_event(slot, 1000, 24);
@@ -1619,9 +1628,6 @@ module cfs_tb;
                 wait_drained();
 
                 // Report every line and keep the lowest rate of each kind
-                worst[r][KIND_UNSTEERED] = 1024;
-                worst[r][KIND_STEERED] = 1024;
-                latency[r] = 0;
                 for (int l = first_line; l < line_count; l++) begin
                     span = line_last_accept[l] - line_first_accept[l] + 1;
                     rate = line_points[l] * 1024 / span;
@@ -1646,6 +1652,8 @@ module cfs_tb;
             phase("figures");
             check_lines(0, line_count - 1);
             for (int r = 0; r < 3; r++) begin
+                if (only != 0 && only != run_lengths[r])
+                    continue;
                 figure($sformatf("bursty%0d_unsteered_points_per_1024", run_lengths[r]), worst[r][KIND_UNSTEERED]);
                 figure($sformatf("bursty%0d_steered40_points_per_1024", run_lengths[r]), worst[r][KIND_STEERED]);
                 figure($sformatf("bursty%0d_latency_cycles", run_lengths[r]), latency[r]);
