@@ -2,7 +2,7 @@
 
 module cfs_fill_slots #(
     parameter GROUP = 0,
-    parameter DECODERS = 6
+    parameter DECODERS = 5
 ) (
     input  wire                    clk,
     input  wire                    reset,
@@ -17,7 +17,7 @@ module cfs_fill_slots #(
     output wire [1791:0]           slot_data
 );
 
-    localparam SINGLE = DECODERS % 2;
+    localparam PAIRS = DECODERS - 4;
 
     integer d;
 
@@ -45,13 +45,13 @@ module cfs_fill_slots #(
         odd_samples = 112'd0;
         for (d = 0; d < DECODERS; d = d + 1) begin
             mine = result_group[4*d+GROUP];
-            lone = (SINGLE == 1) & (d == DECODERS - 1);
+            lone = d >= 2 * PAIRS;
             if (mine & ((d % 2 == 0) & ~lone | lone & ~result_tag[12*d+2])) begin
                 even_tag = even_tag | result_tag[12*d+:12];
                 even_slot = even_slot | result_slot[4*d+:4];
                 even_samples = even_samples | result[112*d+:112];
             end
-            if (mine & ((d % 2 == 1) | lone & result_tag[12*d+2])) begin
+            if (mine & ((d % 2 == 1) & ~lone | lone & result_tag[12*d+2])) begin
                 odd_valid = 1'b1;
                 odd_tag = odd_tag | result_tag[12*d+:12];
                 odd_slot = odd_slot | result_slot[4*d+:4];

@@ -1,7 +1,7 @@
 // Slice fill side
 
 module cfs_slice_fill #(
-    parameter DECODERS = 6
+    parameter DECODERS = 5
 ) (
     input  wire          clk,
     input  wire          reset,
@@ -225,7 +225,8 @@ module cfs_slice_fill #(
     endgenerate
 
     // Group fetch engines
-    localparam EVEN_PAIRS = (DECODERS / 2 >= 3) ? 1 : 0;
+    // With three pairs or more, a pair starts only at an even channel
+    localparam EVEN_PAIRS = (DECODERS >= 7) ? 1 : 0;
 
     wire [3:0]   want_one;
     wire [3:0]   want_two;
@@ -294,17 +295,19 @@ module cfs_slice_fill #(
         end
     endgenerate
 
-    // Decoders, in pairs that share a view; result 2k is the even-channel block, 2k+1 the odd one
-    localparam UNITS = (DECODERS + 1) / 2;
+    // Decoders, DECODERS - 4 pairs that share a view and then single decoders
+    // A pair gives its even-channel block as result 2d and its odd one as 2d + 1, and single
+    // decoder d gives result PAIRS + d.
+    localparam PAIRS = DECODERS - 4;
 
-    wire [4*UNITS-1:0]      unit_group;
+    wire [15:0]             unit_group;
     wire [3:0]              two_granted;
     wire [4*DECODERS-1:0]   result_group;
     wire [4*DECODERS-1:0]   result_slot;
     wire [DECODERS-1:0]     result_pass;
     wire [12*DECODERS-1:0]  result_tag;
     wire [112*DECODERS-1:0] result;
-    wire [UNITS-1:0]        decoder_busy;
+    wire [3:0]              decoder_busy;
 
     cfs_fill_allocate #(
         .DECODERS (DECODERS)
@@ -319,8 +322,9 @@ module cfs_slice_fill #(
     );
 
     generate
-        for (d = 0; d < UNITS; d = d + 1) begin : decoder
-            localparam SIZE = (2 * d + 1 < DECODERS) ? 2 : 1;
+        for (d = 0; d < 4; d = d + 1) begin : decoder
+            localparam SIZE = (d < PAIRS) ? 2 : 1;
+            localparam LANE = (d < PAIRS) ? 2 * d : PAIRS + d;
 
             cfs_fill_decoder #(
                 .SIZE       (SIZE),
@@ -337,11 +341,11 @@ module cfs_slice_fill #(
                 .width_second (view_width_second),
                 .tag_first    (view_tag_first),
                 .tag_second   (view_tag_second),
-                .result_group (result_group[8*d+4*SIZE-1:8*d]),
-                .result_slot  (result_slot[8*d+4*SIZE-1:8*d]),
-                .result_pass  (result_pass[2*d+SIZE-1:2*d]),
-                .result_tag   (result_tag[24*d+12*SIZE-1:24*d]),
-                .result       (result[224*d+112*SIZE-1:224*d]),
+                .result_group (result_group[4*LANE+4*SIZE-1:4*LANE]),
+                .result_slot  (result_slot[4*LANE+4*SIZE-1:4*LANE]),
+                .result_pass  (result_pass[LANE+SIZE-1:LANE]),
+                .result_tag   (result_tag[12*LANE+12*SIZE-1:12*LANE]),
+                .result       (result[112*LANE+112*SIZE-1:112*LANE]),
                 .busy         (decoder_busy[d])
             );
         end
