@@ -23,9 +23,6 @@ module cfs_fill_arbiter (
 );
 
     reg  [1:0]  rotation;
-    reg  [7:0]  read_valid;
-    reg  [15:0] read_group;
-    reg  [7:0]  read_lap;
 
     integer j;
     integer g;
@@ -142,25 +139,20 @@ module cfs_fill_arbiter (
     assign bank_write = stream_write;
     assign bank_row = row;
 
-    // Follow each read to the bank output register
+    // Follow each read to the macro output
     always @(posedge clk) begin
-        if (reset | flush) begin
-            read_valid <= 8'd0;
+        if (reset | flush)
             arrive_valid <= 8'd0;
-        end else begin
-            read_valid <= access & ~stream_write;
-            arrive_valid <= read_valid;
-        end
+        else
+            arrive_valid <= access & ~stream_write;
     end
 
     always @(posedge clk) begin
-        read_group <= group_of;
-        read_lap <= lap_of;
-        arrive_group <= read_group;
-        arrive_lap <= read_lap;
+        arrive_group <= group_of;
+        arrive_lap <= lap_of;
     end
 
-    assign busy = (|read_valid) | (|arrive_valid);
+    assign busy = |arrive_valid;
 
     always @(posedge clk) begin
         if (reset)

@@ -10,43 +10,31 @@ module cfs_fill_bank (
     input  wire        write,
     input  wire [7:0]  address,
     input  wire [63:0] write_data,
-    output reg  [63:0] read_data
+    output wire [63:0] read_data
 );
 
     wire       bank_clk;
-    wire [63:0] memory_data;
-    reg        read_pending;
 
-    // Open the gate for a request and for the capture after a read
+    // Open the gate for a request
     // Every access comes with a request, and a request that loses arbitration only clocks an
-    // idle SRAM and an output register that holds its value.
+    // idle SRAM.
     cfs_clock_gate gate (
         .clk         (clk),
-        .enable      (request | read_pending | reset | clock_force),
+        .enable      (request | reset | clock_force),
         .test_enable (scan_en),
         .gated_clk   (bank_clk)
     );
 
+    // Drive the windows straight from the macro output
+    // The word windows register it with no logic in between, which saves a cycle on every
+    // fetch. Each output bit loads one window entry in each of the four groups.
     cfs_sram_256x64 sram (
         .clk        (bank_clk),
         .enable     (access),
         .write      (write),
         .address    (address),
         .write_data (write_data),
-        .read_data  (memory_data)
+        .read_data  (read_data)
     );
-
-    always @(posedge clk) begin
-        if (reset)
-            read_pending <= 1'b0;
-        else
-            read_pending <= access & ~write;
-    end
-
-    // Register the macro output
-    always @(posedge bank_clk) begin
-        if (read_pending)
-            read_data <= memory_data;
-    end
 
 endmodule
