@@ -2,7 +2,8 @@
 
 module cfs_read_group (
     input  wire [39:0] index,
-    output wire [6:0]  lowest_block,
+    output wire [6:0]  limit,
+    output wire [6:0]  limit_less,
     output wire [3:0]  in_window,
     output wire        spread
 );
@@ -57,10 +58,24 @@ module cfs_read_group (
 
     assign spread = |outside;
 
-    // Select the lowest block, 64 once every channel has ended
-    assign lowest_block = ({7{chosen[0]}} & channel_index[0][9:3])
-                        | ({7{chosen[1]}} & channel_index[1][9:3])
-                        | ({7{chosen[2]}} & channel_index[2][9:3])
-                        | ({7{chosen[3]}} & channel_index[3][9:3]);
+    // Select the slot limits above the lowest block, four and three positions up
+    // Each channel forms its own limits beside the compares, so the select stays the last step.
+    // Once every channel has ended the limit is 64.
+    wire [6:0] limit_of [0:3];
+    wire [6:0] limit_less_of [0:3];
+
+    generate
+        for (a = 0; a < 4; a = a + 1) begin : slot_limit
+            wire [6:0] block = channel_index[a][9:3];
+
+            assign limit_of[a] = (block > 7'd60) ? 7'd64 : block + 7'd4;
+            assign limit_less_of[a] = (block > 7'd60) ? 7'd63 : block + 7'd3;
+        end
+    endgenerate
+
+    assign limit = ({7{chosen[0]}} & limit_of[0]) | ({7{chosen[1]}} & limit_of[1])
+                 | ({7{chosen[2]}} & limit_of[2]) | ({7{chosen[3]}} & limit_of[3]);
+    assign limit_less = ({7{chosen[0]}} & limit_less_of[0]) | ({7{chosen[1]}} & limit_less_of[1])
+                      | ({7{chosen[2]}} & limit_less_of[2]) | ({7{chosen[3]}} & limit_less_of[3]);
 
 endmodule

@@ -170,7 +170,8 @@ module cfs_slice #(
     wire          setup_event;
     wire [3:0]    setup_group;
     wire          setup_done_fill;
-    wire [27:0]   free_position;
+    wire [27:0]   slot_limit;
+    wire [27:0]   slot_limit_less;
     wire [27:0]   decoded_position;
     wire [7167:0] slot_data;
     wire          line_dropped;
@@ -195,7 +196,8 @@ module cfs_slice #(
         .setup_event      (setup_event),
         .setup_group      (setup_group),
         .setup_done       (setup_done_fill),
-        .free_position    (free_position),
+        .slot_limit       (slot_limit),
+        .slot_limit_less  (slot_limit_less),
         .decoded_position (decoded_position),
         .slot_data        (slot_data),
         .line_dropped     (line_dropped),
@@ -231,7 +233,8 @@ module cfs_slice #(
         .setup_event      (setup_event),
         .setup_group      (setup_group),
         .setup_done       (setup_done_fill),
-        .free_position    (free_position),
+        .slot_limit       (slot_limit),
+        .slot_limit_less  (slot_limit_less),
         .decoded_position (decoded_position),
         .slot_data        (slot_data),
         .line_dropped     (line_dropped),

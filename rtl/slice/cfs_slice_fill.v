@@ -20,7 +20,8 @@ module cfs_slice_fill #(
     input  wire          setup_event,
     input  wire [3:0]    setup_group,
     output wire          setup_done,
-    input  wire [27:0]   free_position,
+    input  wire [27:0]   slot_limit,
+    input  wire [27:0]   slot_limit_less,
     output wire [27:0]   decoded_position,
     output wire [7167:0] slot_data,
     output wire          line_dropped,
@@ -97,31 +98,12 @@ module cfs_slice_fill #(
     assign setup_done = setup_finish;
     assign line_dropped = line_drop;
 
-    // Slot limits from the read side
-    reg  [27:0]  limit;
-    reg  [27:0]  limit_less;
-    wire [27:0]  limit_next;
-
+    // Setup ends once every group has decoded the start group's positions
     generate
-        for (j = 0; j < 4; j = j + 1) begin : limits
-            wire [6:0] free = free_position[7*j+6:7*j];
-            assign limit_next[7*j+6:7*j] = (free > 7'd60) ? 7'd64 : free + 7'd4;
+        for (j = 0; j < 4; j = j + 1) begin : setup_reach
             assign reached[j] = decoded_position[7*j+6:7*j] >= {1'b0, line_group, 2'b11};
         end
     endgenerate
-
-    always @(posedge clk) begin
-        if (reset) begin
-            limit <= 28'd0;
-            limit_less <= 28'd0;
-        end else begin
-            limit <= limit_next;
-            limit_less[6:0] <= limit_next[6:0] - 7'd1;
-            limit_less[13:7] <= limit_next[13:7] - 7'd1;
-            limit_less[20:14] <= limit_next[20:14] - 7'd1;
-            limit_less[27:21] <= limit_next[27:21] - 7'd1;
-        end
-    end
 
     // Table port
     wire         table_access;
@@ -262,8 +244,8 @@ module cfs_slice_fill #(
                 .setup             (setup_valid),
                 .setup_group       (setup_group),
                 .started           (line_started),
-                .limit             (limit[7*j+6:7*j]),
-                .limit_less        (limit_less[7*j+6:7*j]),
+                .limit             (slot_limit[7*j+6:7*j]),
+                .limit_less        (slot_limit_less[7*j+6:7*j]),
                 .row_request       (row_request[j]),
                 .row_wanted        (row_wanted[4*j+3:4*j]),
                 .row_issue         (row_issue),
@@ -377,6 +359,6 @@ module cfs_slice_fill #(
         end
     endgenerate
 
-    assign busy = setup_pending | rows_busy | arbiter_busy | (|group_busy) | (|decoder_busy) | (limit_next != limit);
+    assign busy = setup_pending | rows_busy | arbiter_busy | (|group_busy) | (|decoder_busy);
 
 endmodule

@@ -23,7 +23,8 @@ module cfs_slice_read (
     output reg           setup_event,
     output reg  [3:0]    setup_group,
     input  wire          setup_done,
-    output reg  [27:0]   free_position,
+    output reg  [27:0]   slot_limit,
+    output reg  [27:0]   slot_limit_less,
     input  wire [27:0]   decoded_position,
     input  wire [7167:0] slot_data,
     input  wire          line_dropped,
@@ -179,7 +180,8 @@ module cfs_slice_read (
     end
 
     // Window of each group
-    wire [27:0] lowest_block;
+    wire [27:0] limit;
+    wire [27:0] limit_less;
     wire [15:0] in_window;
     wire [3:0]  group_spread;
 
@@ -187,7 +189,8 @@ module cfs_slice_read (
         for (k = 0; k < 4; k = k + 1) begin : group
             cfs_read_group window (
                 .index        (index[40 * k + 39:40 * k]),
-                .lowest_block (lowest_block[7 * k + 6:7 * k]),
+                .limit        (limit[7 * k + 6:7 * k]),
+                .limit_less   (limit_less[7 * k + 6:7 * k]),
                 .in_window    (in_window[4 * k + 3:4 * k]),
                 .spread       (group_spread[k])
             );
@@ -238,15 +241,22 @@ module cfs_slice_read (
         end
     end
 
-    // Free positions follow the point at the check stage
+    // Slot limits follow the point at the check stage
+    // Position q may be decoded into slot q mod 4 while q is below the limit, four positions above
+    // the point's lowest block.
+    wire [6:0] setup_limit = {1'b0, head_group, 2'b00} + 7'd4;
+
     always @(posedge clk) begin
         if (check_load) begin
             if (reset) begin
-                free_position <= 28'd0;
+                slot_limit <= {4{7'd4}};
+                slot_limit_less <= {4{7'd3}};
             end else if (start_setup) begin
-                free_position <= {4{1'b0, head_group, 2'b00}};
+                slot_limit <= {4{setup_limit}};
+                slot_limit_less <= {4{setup_limit - 7'd1}};
             end else begin
-                free_position <= lowest_block;
+                slot_limit <= limit;
+                slot_limit_less <= limit_less;
             end
         end
     end
