@@ -13,7 +13,7 @@ module cfs_fill_slots #(
     input  wire [DECODERS-1:0]     result_pass,
     input  wire [12*DECODERS-1:0]  result_tag,
     input  wire [112*DECODERS-1:0] result,
-    output reg  [6:0]              decoded_position,
+    output reg  [8:0]              decoded_block,
     output wire [1791:0]           slot_data
 );
 
@@ -26,6 +26,7 @@ module cfs_fill_slots #(
     reg  [11:0]  even_tag;
     reg  [3:0]   even_slot;
     reg  [111:0] even_samples;
+    reg          even_valid;
     reg          odd_valid;
     reg  [11:0]  odd_tag;
     reg  [3:0]   odd_slot;
@@ -38,6 +39,7 @@ module cfs_fill_slots #(
         even_tag = 12'd0;
         even_slot = 4'd0;
         even_samples = 112'd0;
+        even_valid = 1'b0;
         odd_valid = 1'b0;
         odd_tag = 12'd0;
         odd_slot = 4'd0;
@@ -47,6 +49,7 @@ module cfs_fill_slots #(
             mine = result_group[4*d+GROUP];
             lone = d >= 2 * PAIRS;
             if (mine & ((d % 2 == 0) & ~lone | lone & ~result_tag[12*d+2])) begin
+                even_valid = 1'b1;
                 even_tag = even_tag | result_tag[12*d+:12];
                 even_slot = even_slot | result_slot[4*d+:4];
                 even_samples = even_samples | result[112*d+:112];
@@ -118,14 +121,16 @@ module cfs_fill_slots #(
 
     assign slot_data = store;
 
-    // A position is decoded with its channel 3
+    // Count the blocks written, four to a position
+    // A group's blocks leave the decoders in stream order, so the count tells the read side
+    // each channel's decoded positions, not only the positions whose channel 3 is written.
     always @(posedge clk) begin
         if (reset)
-            decoded_position <= 7'd0;
+            decoded_block <= 9'd0;
         else if (setup)
-            decoded_position <= setup_position;
-        else if (odd_valid & odd_tag[3])
-            decoded_position <= {1'b0, odd_tag[11:6]} + 7'd1;
+            decoded_block <= {setup_position, 2'b00};
+        else
+            decoded_block <= decoded_block + {8'd0, even_valid} + {8'd0, odd_valid};
     end
 
 endmodule

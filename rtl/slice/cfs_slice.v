@@ -172,7 +172,7 @@ module cfs_slice #(
     wire          setup_done_fill;
     wire [27:0]   slot_limit;
     wire [27:0]   slot_limit_less;
-    wire [27:0]   decoded_position;
+    wire [35:0]   decoded_block;
     wire [7167:0] slot_data;
     wire          line_dropped;
 
@@ -198,7 +198,7 @@ module cfs_slice #(
         .setup_done       (setup_done_fill),
         .slot_limit       (slot_limit),
         .slot_limit_less  (slot_limit_less),
-        .decoded_position (decoded_position),
+        .decoded_block    (decoded_block),
         .slot_data        (slot_data),
         .line_dropped     (line_dropped),
         .busy             (fill_busy)
@@ -235,7 +235,7 @@ module cfs_slice #(
         .setup_done       (setup_done_fill),
         .slot_limit       (slot_limit),
         .slot_limit_less  (slot_limit_less),
-        .decoded_position (decoded_position),
+        .decoded_block    (decoded_block),
         .slot_data        (slot_data),
         .line_dropped     (line_dropped),
         .spread_error     (spread_error),

@@ -22,7 +22,7 @@ module cfs_slice_fill #(
     output wire          setup_done,
     input  wire [27:0]   slot_limit,
     input  wire [27:0]   slot_limit_less,
-    output wire [27:0]   decoded_position,
+    output wire [35:0]   decoded_block,
     output wire [7167:0] slot_data,
     output wire          line_dropped,
     output wire          busy
@@ -101,7 +101,7 @@ module cfs_slice_fill #(
     // Setup ends once every group has decoded the start group's positions
     generate
         for (j = 0; j < 4; j = j + 1) begin : setup_reach
-            assign reached[j] = decoded_position[7*j+6:7*j] >= {1'b0, line_group, 2'b11};
+            assign reached[j] = decoded_block[9*j+8:9*j+2] >= {1'b0, line_group, 2'b11};
         end
     endgenerate
 
@@ -353,7 +353,7 @@ module cfs_slice_fill #(
                 .result_pass      (result_pass),
                 .result_tag       (result_tag),
                 .result           (result),
-                .decoded_position (decoded_position[7*j+6:7*j]),
+                .decoded_block    (decoded_block[9*j+8:9*j]),
                 .slot_data        (slot_data[1792*j+1791:1792*j])
             );
         end

@@ -25,7 +25,7 @@ module cfs_slice_read (
     input  wire          setup_done,
     output reg  [27:0]   slot_limit,
     output reg  [27:0]   slot_limit_less,
-    input  wire [27:0]   decoded_position,
+    input  wire [35:0]   decoded_block,
     input  wire [7167:0] slot_data,
     input  wire          line_dropped,
 
@@ -261,16 +261,17 @@ module cfs_slice_read (
         end
     end
 
-    // Ready check against the decoded positions
+    // Ready check against the blocks decoded in each group
     reg  [3:0]  out_count;
     wire        out_room = ~out_count[3] | iss_pop;
     wire [15:0] decoded;
 
     generate
         for (c = 0; c < 16; c = c + 1) begin : ready
-            wire [6:0] position = decoded_position[7 * (c / 4) + 6:7 * (c / 4)];
+            wire [8:0] written = decoded_block[9 * (c / 4) + 8:9 * (c / 4)];
+            wire [1:0] channel = c % 4;
 
-            assign decoded[c] = ~check_need[c] | ({1'b0, check_block[6 * c + 5:6 * c]} < position);
+            assign decoded[c] = ~check_need[c] | ({1'b0, check_block[6 * c + 5:6 * c], channel} < written);
         end
     endgenerate
 
