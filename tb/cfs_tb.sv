@@ -1605,7 +1605,6 @@ module cfs_tb;
                     continue;
                 slot = r;
                 phase($sformatf("runs of %0d positions", run_lengths[r]));
-                make_noise_event(slot, 1000, 24);
                 data_errors = errors;
                 make_bursty_event(slot, run_lengths[r]);
                 report_event(slot, $sformatf("bursty %0d", run_lengths[r]));
