@@ -1,7 +1,7 @@
 // Slice fill side
 
 module cfs_slice_fill #(
-    parameter DECODERS = 6
+    parameter DECODERS = 5
 ) (
     input  wire          clk,
     input  wire          reset,
@@ -20,8 +20,9 @@ module cfs_slice_fill #(
     input  wire          setup_event,
     input  wire [3:0]    setup_group,
     output wire          setup_done,
-    input  wire [27:0]   free_position,
-    output wire [27:0]   decoded_position,
+    input  wire [27:0]   slot_limit,
+    input  wire [27:0]   slot_limit_less,
+    output wire [35:0]   decoded_block,
     output wire [7167:0] slot_data,
     output wire          line_dropped,
     output wire          busy
@@ -97,31 +98,12 @@ module cfs_slice_fill #(
     assign setup_done = setup_finish;
     assign line_dropped = line_drop;
 
-    // Slot limits from the read side
-    reg  [27:0]  limit;
-    reg  [27:0]  limit_less;
-    wire [27:0]  limit_next;
-
+    // Setup ends once every group has decoded the start group's positions
     generate
-        for (j = 0; j < 4; j = j + 1) begin : limits
-            wire [6:0] free = free_position[7*j+6:7*j];
-            assign limit_next[7*j+6:7*j] = (free > 7'd60) ? 7'd64 : free + 7'd4;
-            assign reached[j] = decoded_position[7*j+6:7*j] >= {1'b0, line_group, 2'b11};
+        for (j = 0; j < 4; j = j + 1) begin : setup_reach
+            assign reached[j] = decoded_block[9*j+8:9*j+2] >= {1'b0, line_group, 2'b11};
         end
     endgenerate
-
-    always @(posedge clk) begin
-        if (reset) begin
-            limit <= 28'd0;
-            limit_less <= 28'd0;
-        end else begin
-            limit <= limit_next;
-            limit_less[6:0] <= limit_next[6:0] - 7'd1;
-            limit_less[13:7] <= limit_next[13:7] - 7'd1;
-            limit_less[20:14] <= limit_next[20:14] - 7'd1;
-            limit_less[27:21] <= limit_next[27:21] - 7'd1;
-        end
-    end
 
     // Table port
     wire         table_access;
@@ -225,7 +207,8 @@ module cfs_slice_fill #(
     endgenerate
 
     // Group fetch engines
-    localparam EVEN_PAIRS = (DECODERS / 2 >= 3) ? 1 : 0;
+    // With three pairs or more, a pair starts only at an even channel
+    localparam EVEN_PAIRS = (DECODERS >= 7) ? 1 : 0;
 
     wire [3:0]   want_one;
     wire [3:0]   want_two;
@@ -261,8 +244,8 @@ module cfs_slice_fill #(
                 .setup             (setup_valid),
                 .setup_group       (setup_group),
                 .started           (line_started),
-                .limit             (limit[7*j+6:7*j]),
-                .limit_less        (limit_less[7*j+6:7*j]),
+                .limit             (slot_limit[7*j+6:7*j]),
+                .limit_less        (slot_limit_less[7*j+6:7*j]),
                 .row_request       (row_request[j]),
                 .row_wanted        (row_wanted[4*j+3:4*j]),
                 .row_issue         (row_issue),
@@ -294,17 +277,19 @@ module cfs_slice_fill #(
         end
     endgenerate
 
-    // Decoders, in pairs that share a view; result 2k is the even-channel block, 2k+1 the odd one
-    localparam UNITS = (DECODERS + 1) / 2;
+    // Decoders, DECODERS - 4 pairs that share a view and then single decoders
+    // A pair gives its even-channel block as result 2d and its odd one as 2d + 1, and single
+    // decoder d gives result PAIRS + d.
+    localparam PAIRS = DECODERS - 4;
 
-    wire [4*UNITS-1:0]      unit_group;
+    wire [15:0]             unit_group;
     wire [3:0]              two_granted;
     wire [4*DECODERS-1:0]   result_group;
     wire [4*DECODERS-1:0]   result_slot;
     wire [DECODERS-1:0]     result_pass;
     wire [12*DECODERS-1:0]  result_tag;
     wire [112*DECODERS-1:0] result;
-    wire [UNITS-1:0]        decoder_busy;
+    wire [3:0]              decoder_busy;
 
     cfs_fill_allocate #(
         .DECODERS (DECODERS)
@@ -319,8 +304,9 @@ module cfs_slice_fill #(
     );
 
     generate
-        for (d = 0; d < UNITS; d = d + 1) begin : decoder
-            localparam SIZE = (2 * d + 1 < DECODERS) ? 2 : 1;
+        for (d = 0; d < 4; d = d + 1) begin : decoder
+            localparam SIZE = (d < PAIRS) ? 2 : 1;
+            localparam LANE = (d < PAIRS) ? 2 * d : PAIRS + d;
 
             cfs_fill_decoder #(
                 .SIZE       (SIZE),
@@ -337,11 +323,11 @@ module cfs_slice_fill #(
                 .width_second (view_width_second),
                 .tag_first    (view_tag_first),
                 .tag_second   (view_tag_second),
-                .result_group (result_group[8*d+4*SIZE-1:8*d]),
-                .result_slot  (result_slot[8*d+4*SIZE-1:8*d]),
-                .result_pass  (result_pass[2*d+SIZE-1:2*d]),
-                .result_tag   (result_tag[24*d+12*SIZE-1:24*d]),
-                .result       (result[224*d+112*SIZE-1:224*d]),
+                .result_group (result_group[4*LANE+4*SIZE-1:4*LANE]),
+                .result_slot  (result_slot[4*LANE+4*SIZE-1:4*LANE]),
+                .result_pass  (result_pass[LANE+SIZE-1:LANE]),
+                .result_tag   (result_tag[12*LANE+12*SIZE-1:12*LANE]),
+                .result       (result[112*LANE+112*SIZE-1:112*LANE]),
                 .busy         (decoder_busy[d])
             );
         end
@@ -367,12 +353,12 @@ module cfs_slice_fill #(
                 .result_pass      (result_pass),
                 .result_tag       (result_tag),
                 .result           (result),
-                .decoded_position (decoded_position[7*j+6:7*j]),
+                .decoded_block    (decoded_block[9*j+8:9*j]),
                 .slot_data        (slot_data[1792*j+1791:1792*j])
             );
         end
     endgenerate
 
-    assign busy = setup_pending | rows_busy | arbiter_busy | (|group_busy) | (|decoder_busy) | (limit_next != limit);
+    assign busy = setup_pending | rows_busy | arbiter_busy | (|group_busy) | (|decoder_busy);
 
 endmodule
