@@ -43,7 +43,7 @@
     "instance": "dut.u_encoder",
     "plusargs": [
       "+test=workload",
-      "+test=queue_margin +seed=2",
+      "+test=throughput +seed=2",
       "+test=lines",
       "+test=overflow",
       "+test=spread",

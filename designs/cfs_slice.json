@@ -42,7 +42,7 @@
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
-      "+test=queue_margin +seed=2",
+      "+test=throughput +seed=2",
       "+test=lines",
       "+test=overflow",
       "+test=spread",

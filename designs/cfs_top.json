@@ -42,7 +42,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=queue_margin +seed=2",
+      "+test=throughput +seed=2",
       "+test=lines",
       "+test=overflow",
       "+test=spread",

@@ -1645,6 +1645,8 @@ module cfs_tb;
                 if (worst[r][KIND_STEERED] < STEERED_RATE)
                     fail($sformatf("runs of %0d: steered line at %0d points per 1,024 cycles, below %0d",
                                    run_lengths[r], worst[r][KIND_STEERED], STEERED_RATE));
+                if (latency[r] > LATENCY_BOUND)
+                    fail($sformatf("runs of %0d: unsteered latency %0d cycles", run_lengths[r], latency[r]));
             end
             wait_streams_idle();
 
@@ -1666,6 +1668,14 @@ module cfs_tb;
             check_status("bursty");
             check_buffer_states(0, 0, "bursty");
         endtask
+        // ------------------------------------------------------------------
+        // Run: both throughput stress runs, one after the other
+
+        static task automatic run_throughput();
+            run_queue_margin();
+            run_bursty();
+        endtask
+
         // ------------------------------------------------------------------
         // Run: line starts, setup and protocol
 
@@ -2524,6 +2534,7 @@ module cfs_tb;
                 "workload": run_workload();
                 "queue_margin": run_queue_margin();
                 "bursty": run_bursty();
+                "throughput": run_throughput();
                 "lines": run_lines();
                 "overflow": run_overflow();
                 "spread": run_spread();
