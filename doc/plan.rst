@@ -52,15 +52,14 @@ is an estimate. The flops explain most of the growth. At that synthesis, with
 three slots a channel and ``DECODERS`` at 6, a slice held 5,404 flops of slots,
 3,048 of decoder pipelines, 2,905 of group windows and 1,792 of output queue,
 and an encoder lane about 2,800. The slice now has four slots a channel (7,168
-slot flops) and five decoders, and the counts below will be renewed at the next
-synthesis.
+slot flops) and five decoders.
 
 The sign-off size check keeps its locked figures: 18,000 cells for the top,
 40,000 for the encoder and 48,000 for the slice, and a synthesized level may
 reach 1.5 times that (27,000, 60,000 and 72,000). At the first synthesis the
-slice was over its bar by 12,314 cells. A Yosys estimate of the slice with four
-slots and five decoders gives about 81,300 cells, still about 9,300 over. This
-stays open as ``cfs_slice:size`` until the fill side is made smaller.
+slice was over its bar by 12,314 cells. With clock gates inferred for every
+enable of 32 flops or more, the slice now synthesizes to 71,540 cells without
+buffers and ties and the encoder to 48,749.
 
 The slice parameter ``DECODERS`` (block decoders per slice) is 5 and may be
 set from 4 to 8. Five is the smallest setting that holds the throughput
@@ -141,17 +140,16 @@ Clock gating
 ~~~~~~~~~~~~
 
 Each partition's clock tree starts at a root clock gate next to its clock pin,
-and each bank SRAM of a slice, with its address, data and output registers, has
+and each bank SRAM of a slice, with its address and data registers, has
 its own gate enabled by that bank's access. Only the pin registers, the ring
 station and the logic that wakes the root gate run on the free clock. The
 gather registers of the top are gated by their valid. This lets an idle slice
 or encoder stop its clock near the root.
 
-Synthesis infers no further gates, so every other register enable is a load
-mux. The tree builder puts clock gates on a tree of their own and balances the
-free branches against them with chains of delay buffers. With 120 inferred
-gates in the encoder, that gave 264 to 658 ps of insertion delay and a root gate
-enable that arrived 204 ps late, so only the gates above remain.
+Synthesis infers a clock gate for every other register enable of 32 flops or
+more, with its test pin on ``scan_en``, and smaller enables stay load muxes.
+The tree builder puts clock gates on a tree of their own, so after the tree
+each gated branch is lined up with the free tree's port registers (see below).
 
 Each SRAM clock pin is taken off its net before the tree is built and joined to
 the register tree after it (a bank SRAM to its bank gate, a transpose SRAM to
@@ -163,7 +161,7 @@ clock leaf together, so that few scan links cross between leaves.
 The tree builder balances a gate's branch against the free tree only coarsely.
 In the first routed top, the registers behind the request and gather gates
 were clocked 100 to 190 ps ahead of the free tree, which put the port
-registers 180 ps apart. At the top, each gate whose registers are early
+registers 180 ps apart. At every level, each gate whose registers are early
 therefore gets a short chain of buffers ahead of its clock pin after the tree
 is built, until its registers meet the mean arrival of the port registers on
 the free tree (``flow/common/gate_balance.tcl``). The top's request entries to
@@ -255,9 +253,13 @@ look-ahead. At the workload's spread of 10 a group's indices lie across two of
 three slots, so one position of look-ahead is left, three cycles at two samples
 a point. The loop from a freed slot to a written one takes seven cycles (in 81%
 of positions, eight in 18% and nine in 1%), so points waited on decode in every
-slice. Each channel therefore has four slots of eight samples. Position q is
-written into slot q mod 4 while q < ``free_position`` + 4, and the fourth slot
-raises the look-ahead to seven cycles.
+slice. Each channel therefore has four slots of eight samples, and position q
+is written into slot q mod 4 while q is below the slot limit, four positions
+above the lowest block of the head point. The read side forms the limit beside
+its lowest-block select and registers it, so a freed slot reaches the fill
+groups one cycle after the copy. A channel's samples count as decoded once the
+group's count of decoded blocks covers them, because a group's blocks leave the
+decoders in stream order, four to a position.
 
 **Request queue.** A request accepted in cycle 0 reaches the slice's pin
 register at edge 3 and frees its entry at the copy, which loads the ``rq_free``
@@ -277,7 +279,7 @@ entries keep one point a cycle. The other four let a slice run ahead while
 another slice waits for a bank.
 
 **Line setup.** The top registers ``setup_done`` like ``rq_free``, which adds
-one cycle to every line setup. The ``lines`` run measures 32 cycles at start
+one cycle to every line setup. The ``lines`` run measures 30 cycles at start
 group 0 against the bound of 64.
 
 **Word window.** The widest block (channel 1 to 3 at W = 15, 124 bits) can
@@ -286,7 +288,10 @@ for the next one or two blocks. The window decodes block by block and releases
 words as the cursor passes them, so it need not hold the nine words of a whole
 position. It holds eight words for each group, and the fetch engine runs up to
 eight words ahead of the cursor, which covers the words in flight (registered
-request and grant, SRAM read, SRAM output register).
+request and grant, SRAM read). The SRAM's output goes straight into the window
+registers, so a word is usable three cycles after its request. At W = 13 to 14
+a group reads about 1.7 words a cycle, and with an SRAM output register as a
+fourth cycle the eight words left too few ahead of the cursor.
 
 Latency
 ~~~~~~~
@@ -352,13 +357,29 @@ Throughput
 
 The steps of an unsteered line are 1 or 2, and a slice must decode up to two
 samples of every channel a cycle. Each group then finishes a block position
-(four blocks) every four cycles, which is 4 blocks a cycle for the slice
-against its 5 decoders. At the average W of 7.5 a group reads one word a cycle,
-and the four groups use 4 of the 8 bank accesses of a cycle.
+(four blocks) every four cycles, which is 4 blocks a cycle for the slice. At
+the average W of 7.5 a group reads one word a cycle, and the four groups use 4
+of the 8 bank accesses of a cycle.
 
-The workload run (``+test=workload``) prints these figures. The measured
-values are from the bench run with four slots and five decoders
-(runs/bench-2.rst), in which every output point matched the reference model.
+The ``DECODERS`` decoders form four units, ``DECODERS`` - 4 pairs and the rest
+single decoders, so every group that can decode gets a unit in every cycle. A
+pair decodes a second block only when both blocks lie in the group's three-word
+view, which two blocks wider than about W = 11 never do, so on wide blocks a
+unit decodes one block a cycle, exactly the rate that an unsteered line needs.
+Pairs go first to groups that can take two blocks, and they let the decoders
+run ahead on narrow blocks up to the slot limit (see Depths). With only the
+pairs and a single decoder as units (three units at 5 or 6 decoders), a group
+on wide blocks got a decoder in about 84% of the cycles in which it wanted one.
+
+Two runs measure throughput. The workload run (``+test=workload``) reads five
+lines from each of two noise events while the next event fills. The throughput
+run (``+test=throughput``) first reads three unsteered lines from each of 24
+noise events with 63 credits held (see Depths, Request queue), and then reads
+the five workload lines at start group 0 from three bursty events, in which
+every channel's block positions alternate between wide blocks (W = 12 to 14)
+and narrow ones (W = 0 to 2) in runs of 2, 4 or 8 positions, with every group's
+stream at most a sum of W of 1,900. The figures below are from the bench check
+of the current RTL, in which every output point matched the reference model.
 
 .. list-table::
    :header-rows: 1
@@ -369,71 +390,81 @@ values are from the bench run with four slots and five decoders
      - Target
      - Measured
    * - ``FIGURE unsteered_points_per_1024``
-     - Accepted requests per 1,024 cycles over unsteered lines, counted in
-       each line from its first accepted request to its last.
+     - Accepted requests per 1,024 cycles over the workload's unsteered lines,
+       counted in each line from its first accepted request to its last.
      - at least 1,024
      - 1,024
    * - ``FIGURE steered40_points_per_1024``
-     - The same over lines steered at 40 degrees.
+     - The same over the workload's lines steered at 40 degrees.
      - at least 960
      - 1,024
    * - ``FIGURE latency_cycles``
-     - The largest latency (as above) over the unsteered lines.
+     - The largest latency over the workload's unsteered lines.
      - at most 14
-     - 11
+     - 12
    * - ``FIGURE line_setup_cycles``
      - The largest line setup, measured as the interface document states
        (Lines).
      - at most 64
-     - 32
+     - 31
    * - ``FIGURE max_group_spread``
      - The largest in-group index spread of the workload lines.
      - at most 16
      - 10
+   * - ``FIGURE burstyN_unsteered_points_per_1024``
+     - The lowest unsteered line of the bursty event with runs of N positions
+       (N = 2, 4, 8).
+     - at least 1,024
+     - 1,024
+   * - ``FIGURE burstyN_steered40_points_per_1024``
+     - The lowest steered line of the same event.
+     - at least 960
+     - 1,024
+   * - ``FIGURE burstyN_latency_cycles``
+     - The largest unsteered latency of the same event.
+     - at most 14
+     - 12
 
-Every target is met, and the run has no stall cycle inside a line. The first
-bench run (runs/bench-1.rst), with three slots and six decoders, measured 917,
-781, 16 cycles and 29 cycles. There ``req_ready`` was low in 482 of 2,988 in-line
-cycles, 474 of them with a slice's request queue full and none for want of
-credits, and the fourth slot (see Depths) removed that wait. The line setup
-rose from 29 to 32 cycles, within its bound, and the ``lines`` run measures the
-same 32 cycles at start group 0.
+Both runs have no stall cycle inside a line. Over seeds 1 to 24 the workload
+gives 1,024, 1,024 and 12 cycles at every seed, and the throughput run passes
+at every seed. Over bursty seeds 1 to 100 every unsteered line runs at 1,024
+points per 1,024 cycles, every steered line at 1,012 or more, and the
+unsteered latency is at most 13 cycles.
 
-With four slots the workload run and a Yosys estimate of the slice give these
-figures for each ``DECODERS`` setting. The figures at 5 are the range over
-workload seeds 1 to 7.
+The table gives the bursty run and a Yosys synthesis of the slice (cells
+without buffers and ties, clock gates inferred for enables of 32 flops or
+more) for each ``DECODERS`` setting. The workload run gives 1,024, 1,024 and
+12 cycles at every setting.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 18 18 16 32
+   :widths: 16 54 30
 
    * - ``DECODERS``
-     - Unsteered
-     - Steered 40
-     - Latency
-     - Slice cells (estimate)
-   * - 6
-     - 1,024
-     - 1,024
-     - 11
-     - about 86,900
-   * - 5
-     - 1,024
-     - 1,021 to 1,024
-     - 11 to 12
-     - about 81,300
+     - Bursty run
+     - Slice cells
    * - 4
-     - 981
-     - 972
-     - 15
-     - 
+     - fails at 15 of 100 seeds, down to 1,008 unsteered and 1,004 steered
+     - 67,456
+   * - 5
+     - passes at 100 of 100 seeds, steered at least 1,012
+     - 71,540
+   * - 6
+     - passes at 100 of 100 seeds, steered at least 1,012
+     - 73,799
+   * - 7
+     - passes at 24 of 24 seeds, steered at least 1,016
+     - 75,218
+   * - 8
+     - passes at 24 of 24 seeds, steered at least 1,016
+     - 80,827
 
-Four decoders miss the unsteered and latency targets, so ``DECODERS`` is 5,
-the setting nearest the planned size that meets every target. Its margin is
-thin, because some seeds already lose up to three steered points in 1,024
-cycles. Five decoders cover the 4 blocks a cycle of two samples a point, but
-steps of 3 on many channels need 6 blocks a cycle, and such lines would need
-six decoders.
+Four decoders miss the unsteered target on bursty data, and six or more are
+over the slice's bar of 72,000 cells, so ``DECODERS`` is 5. The margin on
+bursty data is small: a group that loses its fetch grants to other groups'
+fetches on the same banks for two cycles running can still cost a point, and
+an earlier version of the bursty data lost 4 points in 1,024 at one seed of
+100 with six decoders.
 
 Workload geometry
 ~~~~~~~~~~~~~~~~~
