@@ -235,7 +235,10 @@ Note that the design now has four slots a channel, and its decoder writes
 position q into slot q mod 4 while q < ``free_position`` + 4. The model keeps
 three slots, the design's former count scaled to its window, and it has not
 been rerun with four. Its results, its covers and rule 8 below are therefore
-those of three slots.
+those of three slots. The design also counts a channel as decoded once its
+group's count of decoded blocks covers it, where the model waits for a whole
+position, and forms the slot limit in the read side beside the head point's
+lowest block. The model has not been rerun with either.
 
 What the specification must say
 -------------------------------
