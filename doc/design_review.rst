@@ -628,3 +628,47 @@ slots of the built design.
      - runs/slice-gated-1.rst (the failing slice; the tree-stage trial added
        22 buffers on the 8 bank gates and brought the late branches to +40.1
        ps). Open: the slice routed with it.
+   * - S30
+     - The top registers ``rq_free`` before it counts the freed entry into its
+       room, which adds a cycle to the request queue's loop: eight requests
+       are in flight at one point a cycle against eight entries. A point that
+       waits one cycle for decoded samples in one slice then drops
+       ``req_ready`` for a cycle inside an unsteered line while a credit is
+       held (the queue margin run failed at seeds 2 and 4).
+     - serious
+     - The slice's request queue holds nine entries and the top counts nine,
+       so the register stays (review row S9) and one entry of margin is
+       back.
+     - ``throughput`` (its queue margin part, 24 events at each seed; seeds 1
+       to 24 pass).
+   * - S31
+     - On bursty data (runs of 2, 4 or 8 wide block positions, W = 12 to 14,
+       between narrow ones) the unsteered lines fell to 913 to 1,000 points
+       per 1,024 cycles and the steered ones to 897 to 989, with latency up to
+       20 cycles. Three causes: three decoder units (two pairs and a single
+       decoder) served four groups, and a pair never takes two wide blocks;
+       the eight-word window with an SRAM output register held too few words
+       ahead of a cursor moving 1.7 words a cycle; the loop from a freed slot
+       to a ready point ran longer than the four slots' look-ahead, partly
+       because a channel waited for its whole position to be decoded.
+     - serious
+     - Four decoder units at every ``DECODERS`` setting, the SRAM output
+       straight into the windows, the slot limit formed in the read side one
+       cycle sooner, and readiness by the group's decoded block count (doc/plan.rst,
+       Throughput and Depths).
+     - ``throughput`` (its bursty part; bursty seeds 1 to 100 pass at 1,024
+       unsteered and at least 1,012 steered). Open: the SRAM-to-window paths
+       are checked only by the slice's layout run.
+   * - S32
+     - ``scan_en`` was timed in no mode: every mode file held it constant
+       and the flow constraints false-pathed it, although shift mode
+       operates by it, a net of about 77,000 scan flop SE pins and the test
+       pins of about 610 clock gates.
+     - serious
+     - ``shift.sdc`` at every level times ``scan_en`` with input delays
+       against both clocks, and the flow holds it to the shift period's 6 ns
+       by ``set_max_delay`` instead of a false path.
+     - ``make scan-enable`` (``scripts/scan_enable.sh``: every SE pin of the
+       partitions reached by a timed path in shift mode; it fails with the
+       former ``shift.sdc``), and each level's sign-off timing in shift mode.
+       Open: the top's check, which needs the partitions' views.
