@@ -91,6 +91,15 @@ that the stage did not produce the figure.
      - 
      - 
      - 11 of 11 runs pass, four slots, ``DECODERS`` 5
+   * - `bench-3`_
+     - top
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12 of 12 runs pass; new throughput run (queue margin, bursty data)
    * - `partitions-place-3`_
      - slice, encoder
      - placement
@@ -456,6 +465,7 @@ that the stage did not produce the figure.
 .. _slice-place-1: slice-place-1.rst
 .. _bench-1: bench-1.rst
 .. _bench-2: bench-2.rst
+.. _bench-3: bench-3.rst
 .. _top-grt-1: top-grt-1.rst
 .. _slice-place-2: slice-place-2.rst
 .. _partitions-place-3: partitions-place-3.rst
