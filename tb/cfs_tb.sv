@@ -11,6 +11,9 @@ module cfs_tb;
     localparam int SETUP_BOUND = 64;
     localparam int UNSTEERED_RATE = 1024;
     localparam int STEERED_RATE = 960;
+    // Steps of 3 on narrow blocks with the default five decoders: four units and one pair's
+    // second block give five of the six blocks that a point needs each cycle (853 per 1,024)
+    localparam int PAIRED_RATE = 800;
     localparam int HANG_CYCLES = 4000;
 
     // Run settings
@@ -1674,6 +1677,35 @@ module cfs_tb;
         static task automatic run_throughput();
             run_queue_margin();
             run_bursty();
+            run_paired_decode();
+        endtask
+
+        // Read steps of 3 from narrow blocks, which need six blocks a cycle, so that every pair
+        // must decode two blocks a cycle to hold the rate
+        static task automatic run_paired_decode();
+            int line;
+            longint span;
+            longint rate;
+
+            phase("steps of 3 on narrow blocks");
+            make_width_event(0, 0, 2);
+            report_event(0, "narrow");
+            queue_event(0);
+            req_hold = 1'b1;
+            line = queue_uniform_line(0, 3, 160, 1'b1);
+            release_lines_readable(0, line);
+            wait_drained();
+            wait_streams_idle();
+            span = line_last_accept[line] - line_first_accept[line] + 1;
+            rate = line_points[line] * 1024 / span;
+            $display("steps of 3 on narrow blocks: %0d points in %0d cycles (%0d per 1,024)",
+                     line_points[line], span, rate);
+            figure("paired_points_per_1024", rate);
+            if (rate < PAIRED_RATE)
+                fail($sformatf("steps of 3 on narrow blocks at %0d points per 1,024 cycles, below %0d",
+                               rate, PAIRED_RATE));
+            check_status("paired decode");
+            check_buffer_states(0, 0, "paired decode");
         endtask
 
         // ------------------------------------------------------------------
@@ -1947,6 +1979,21 @@ module cfs_tb;
             wait_drained();
             check_status("spread 17");
 
+            phase("spread of 17 in every group");
+            step_table = new[40];
+            for (int n = 0; n < 40; n++) begin
+                step_table[n] = new[CHANNELS];
+                for (int c = 0; c < CHANNELS; c++)
+                    case (c % 4)
+                        0: step_table[n][c] = (n >= 1 && n <= 9) ? 0 : (n >= 10 && n <= 14) ? 3 : 1;
+                        1: step_table[n][c] = (n >= 1 && n <= 8) ? 2 : 1;
+                        default: step_table[n][c] = (n == 0) ? 0 : 1;
+                    endcase
+            end
+            line = queue_step_line(1, 40, 1'b0, 0, CHANNELS, step_table);
+            wait_drained();
+            check_status("spread 17 everywhere");
+
             phase("channel 0 held while the others run");
             step_table = new[200];
             for (int n = 0; n < 200; n++) begin
@@ -2012,6 +2059,7 @@ module cfs_tb;
             queue_event(1);
             line = queue_uniform_line(0, 2, 128, 1'b0);
             line = queue_uniform_line(0, 3, 85, 1'b0);
+            line = queue_random_line(0, 150, 1'b0, 0);
             line = queue_geometry_line(KIND_UNSTEERED, 0.0, 5.0, 0.0, 0, 1'b1);
             wait_drained();
             wait_streams_idle();
