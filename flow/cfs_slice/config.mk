@@ -80,5 +80,9 @@ export CLOCK_NET_SPLIT = 80
 # 598 ps, runs/slice-gated-1.rst). Clock gate outputs reaching over 60 um get a buffer chain
 # (gate_feed.tcl).
 export GATE_FEED_UM = 60
+# Each bank gate drives only its SRAM, which feeds the word windows directly. The tree builder
+# balanced the bank gates as sinks with about 620 ps of delay buffers, which clocked the SRAMs
+# about 900 ps after the window registers (sram_clock_align.tcl).
+export SRAM_CLOCK_ALIGN = 1
 
 include $(FLOW_COMMON)/partition_backend.mk

@@ -107,6 +107,15 @@ if {[env_var_exists_and_non_empty GATE_FEED_UM]} {
     $::env(CTS_BUF_DISTANCE) : 40}]
 }
 
+# Take the tree builder's delay buffers off late SRAM clock branches (see sram_clock_align.tcl)
+if {[env_var_equals SRAM_CLOCK_ALIGN 1]} {
+  source $::env(FLOW_COMMON)/sram_clock_align.tcl
+  source $::env(LAYER_PARASITICS_FILE)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  sram_clock_align::run
+}
+
 # Stitch the chains again by clock leaf
 source $::env(FLOW_COMMON)/scan_restitch.tcl
 
