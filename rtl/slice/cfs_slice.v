@@ -153,7 +153,17 @@ module cfs_slice #(
             busy_hold <= fill_busy | read_busy | wl_valid_pin | rq_valid_pin | iss_pop_pin;
     end
 
-    wire core_enable = wl_valid_pin | rq_valid_pin | iss_pop_pin | busy_hold | core_reset_pin | clock_force;
+    // Register the port valids again beside the gate
+    // The pin registers stand at their own edges and drive their logic too, and the root gate is
+    // clocked about 500 ps ahead of them, so their fanout could not reach its enable in time. This
+    // register sees every valid that the pin registers pass on, and a reset, one cycle later too.
+    reg wake;
+
+    always @(posedge clk) begin
+        wake <= wl_valid | rq_valid | iss_pop | core_reset;
+    end
+
+    wire core_enable = wake | busy_hold | clock_force;
 
     cfs_clock_gate root_gate (
         .clk         (clk),
