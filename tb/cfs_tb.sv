@@ -1979,20 +1979,24 @@ module cfs_tb;
             wait_drained();
             check_status("spread 17");
 
-            phase("spread of 17 in every group");
-            step_table = new[40];
-            for (int n = 0; n < 40; n++) begin
-                step_table[n] = new[CHANNELS];
-                for (int c = 0; c < CHANNELS; c++)
-                    case (c % 4)
-                        0: step_table[n][c] = (n >= 1 && n <= 9) ? 0 : (n >= 10 && n <= 14) ? 3 : 1;
-                        1: step_table[n][c] = (n >= 1 && n <= 8) ? 2 : 1;
-                        default: step_table[n][c] = (n == 0) ? 0 : 1;
-                    endcase
+            // Each channel of a group in turn runs 17 above the next one, in every group at once
+            for (int ahead = 0; ahead < 4; ahead++) begin
+                phase($sformatf("spread of 17 in every group, channel %0d ahead", ahead));
+                step_table = new[40];
+                for (int n = 0; n < 40; n++) begin
+                    step_table[n] = new[CHANNELS];
+                    for (int c = 0; c < CHANNELS; c++)
+                        if (c % 4 == (ahead + 1) % 4)
+                            step_table[n][c] = (n >= 1 && n <= 9) ? 0 : (n >= 10 && n <= 14) ? 3 : 1;
+                        else if (c % 4 == ahead)
+                            step_table[n][c] = (n >= 1 && n <= 8) ? 2 : 1;
+                        else
+                            step_table[n][c] = (n == 0) ? 0 : 1;
+                end
+                line = queue_step_line(1, 40, 1'b0, 0, CHANNELS, step_table);
+                wait_drained();
+                check_status($sformatf("spread 17 everywhere, channel %0d ahead", ahead));
             end
-            line = queue_step_line(1, 40, 1'b0, 0, CHANNELS, step_table);
-            wait_drained();
-            check_status("spread 17 everywhere");
 
             phase("channel 0 held while the others run");
             step_table = new[200];
@@ -2027,6 +2031,7 @@ module cfs_tb;
 
         static task automatic run_slow_slice();
             int line;
+            int step_table [][];
 
             reset_all();
 
@@ -2060,6 +2065,15 @@ module cfs_tb;
             line = queue_uniform_line(0, 2, 128, 1'b0);
             line = queue_uniform_line(0, 3, 85, 1'b0);
             line = queue_random_line(0, 150, 1'b0, 0);
+            // Steps of 2 and 3 in turn keep slice 1 behind with requests that differ from their
+            // neighbours waiting in its queue
+            step_table = new[100];
+            for (int n = 0; n < 100; n++) begin
+                step_table[n] = new[CHANNELS];
+                for (int c = 0; c < CHANNELS; c++)
+                    step_table[n][c] = (n == 0) ? 0 : 2 + n % 2;
+            end
+            line = queue_step_line(0, 100, 1'b0, 0, CHANNELS, step_table);
             line = queue_geometry_line(KIND_UNSTEERED, 0.0, 5.0, 0.0, 0, 1'b1);
             wait_drained();
             wait_streams_idle();
