@@ -1,0 +1,72 @@
+Encoder with the scan enable timed
+==================================
+
+The encoder built again from synthesis on a new machine, at commit "Scan enable
+timed in shift mode ..." for its constraints (its RTL is unchanged since
+encoder-gated-1), with the repair after global routing aiming 30 ps above zero
+(``ROUTE_SETUP_MARGIN``, commit "Partitions: the repair after global routing
+aims 30 ps ..."): ``make -f flow/Makefile.partitions finish-encoder
+PARTITION_CORES=8``, restarted once at the global route to take the margin
+(96 minutes in all, detailed route 64 minutes and 20.9 GB at 8 threads).
+
+Stages
+------
+
+- Synthesis: 53,300 cells, 48,749 without buffers and ties.
+- Clock tree: setup -43.7 ps after repair at 62 endpoints, all at the root
+  gate's enable (-155.3 ps before repair); hold met after 3,706 hold buffers.
+  The port clock balance took one delay buffer out and moved one port
+  register: 592 port registers within 21.1 ps of the mean.
+- Global route: setup +30.1 ps and hold +14.4 ps after repair in the flow's
+  estimate.
+- Detailed route: 20,734 violations after the first pass, 0 at the end.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/cfs_encoder.toml -j 4 --record`` (27 minutes): SIGNOFF
+FAIL, 25 checks pass. Slack passes at every corner in both modes, so its
+pending row is removed (slack fails only for that stale row). Electrical is
+open on slew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - This run
+     - encoder-gated-1
+   * - Setup, SS
+     - +20.5 ps
+     - -24.4 ps
+   * - Hold (SS, TT, FF)
+     - +11.9, +12.1, +7.0 ps
+     - -0.3 ps at SS
+   * - Setup in shift mode, SS (scan_en timed)
+     - +2,737.6 ps
+     - not timed (scan_en held at 1)
+   * - Port skew, clock slew (TT)
+     - 59.1 ps spread, within the bar of the mean; 51.4 ps
+     - 34.9 ps, 48.9 ps
+   * - Slew, SS
+     - 42 pins up to 341.4 ps (limit 320)
+     - 4 pins at 323.0 ps
+   * - Power (TT, workload)
+     - 16.64 mW
+     - 16.58 mW
+   * - Static drop
+     - 0.26% (1.8 mV)
+     - 0.24%
+
+DRC, LVS, equivalence, gate-level simulation, crossings, mutants (4 known
+survivors, all listed in tests/cases/README.rst), routing, grid and IR pass.
+
+The shift mode now times ``scan_en`` into every SE pin, and ``make
+scan-enable`` (scripts/scan_enable.sh) on this encoder's placement reached all
+11,526 SE pins of scan flops and clock gates with timed paths (worst +4,627
+ps, placement parasitics); with the former ``shift.sdc``, which held
+``scan_en`` at 1, it reached none and failed.
+
+Open: the slew at 42 pins. The global route's repair kept no slew margin,
+and the routed nets came out heavier than its estimate. A route from this
+run's tree with ``ROUTE_SLEW_MARGIN`` = 20 is being tried.
