@@ -85,4 +85,13 @@ export GATE_FEED_UM = 60
 # about 900 ps after the window registers (sram_clock_align.tcl).
 export SRAM_CLOCK_ALIGN = 1
 
+# Global route
+# The wake register beside the root gate takes its request valids from the north-east corner,
+# about 217 um away: it missed input setup by 37 ps after the tree with over 30 ps left on its
+# path to the gate, so it is clocked up to 35 ps after the mean, inside the port skew bar
+# (late_capture.tcl; -42 to -13 ps in a trial on the built tree).
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/late_capture.tcl
+export LATE_CAPTURE_REGISTERS = wake$$_DFF_P_
+export LATE_CAPTURE_PS = 35
+
 include $(FLOW_COMMON)/partition_backend.mk
