@@ -672,3 +672,35 @@ slots of the built design.
        partitions reached by a timed path in shift mode; it fails with the
        former ``shift.sdc``), and each level's sign-off timing in shift mode.
        Open: the top's check, which needs the partitions' views.
+   * - S33
+     - With the bank SRAMs feeding the word windows directly (S31), each bank
+       gate clocks only its SRAM. The SRAM clock pins are off their nets
+       while the tree is built, so the tree builder balanced the bank gates as
+       sinks of their own, behind a chain of 20 delay buffers (about 620 ps
+       at SS): bank 6's SRAM was clocked at 1,465 ps against 550 ps at the
+       window registers, and its read data missed setup by 287 ps at the tree
+       stage.
+     - serious
+     - ``flow/common/sram_clock_align.tcl`` (``SRAM_CLOCK_ALIGN`` = 1 in the
+       slice) takes the tree builder's delay buffers off a branch that clocks
+       only SRAMs, nearest the leaf first, while the SRAM is clocked later
+       than the registers' mean.
+     - The slice's tree-stage trial (the SRAM-to-window paths from -287 to
+       +310 ps; 19 and 20 buffers taken out in the two builds) and
+       runs/slice-wake-1.rst.
+   * - S34
+     - After the tree the slice's root gate enable missed setup by 326 ps.
+       The gate is clocked about 500 ps ahead of the free tree's registers,
+       and its enable came from the pin registers at their own edges, one of
+       which (``iss_pop_pin``) reached it through 300 ps of repeaters on a
+       fanout of 11.
+     - serious
+     - A wake register beside the gate takes the port valids and the reset
+       (rtl/slice/cfs_slice.v). It then missed input setup by 37 ps from the
+       request valids at the north-east corner, 217 um away, so it is
+       clocked up to 35 ps late within the port skew bar
+       (``flow/common/late_capture.tcl``). Two wake registers, one at each
+       pin group, would remove that wire from the input budget; not made.
+     - The slice's tree stage (root gate enable met; the wake input at -37.2
+       ps, then -12.6 ps in a trial with the late clock) and
+       runs/slice-wake-1.rst.
