@@ -25,18 +25,16 @@ foreach lib $corner_libs {
 }
 puts "Views: $name from $stage at the $corner corner"
 
-# Drop the outside driver and the scan enable's constant from the constraints
+# Drop the outside driver from the constraints
 # write_timing_model counts the clock port's driving cell into every arc, so the view is
 # written as if each pin were driven ideally and the top adds its own wire and driver.
-# scan_en is left free so that the view carries its arcs into every SE pin for the top's shift
-# mode; the top's functional constraints hold it at 0 themselves.
 set sdc_in [open $::env(VIEW_SDC)]
 set sdc_text [read $sdc_in]
 close $sdc_in
 set sdc_file $views/${name}_$suffix.sdc
 set sdc_out [open $sdc_file w]
 foreach line [split $sdc_text "\n"] {
-  if {[regexp {^\s*set_driving_cell\s} $line] || [regexp {^\s*set_case_analysis\s.*scan_en} $line]} {
+  if {[regexp {^\s*set_driving_cell\s} $line]} {
     continue
   }
   puts $sdc_out $line
