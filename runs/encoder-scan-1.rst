@@ -67,6 +67,48 @@ scan-enable`` (scripts/scan_enable.sh) on this encoder's placement reached all
 ps, placement parasitics); with the former ``shift.sdc``, which held
 ``scan_en`` at 1, it reached none and failed.
 
-Open: the slew at 42 pins. The global route's repair kept no slew margin,
-and the routed nets came out heavier than its estimate. A route from this
-run's tree with ``ROUTE_SLEW_MARGIN`` = 20 is being tried.
+Second route, with a slew margin
+--------------------------------
+
+The global route's repair had kept no slew margin, and the routed nets came
+out heavier than its estimate. From the same tree (``4_cts.odb``), the global
+and detailed route were run again with ``ROUTE_SLEW_MARGIN`` = 20 (commit
+"Partitions: the repair after global routing keeps slew and capacitance 20%
+inside their limits ...", at 6 threads in a folder of its own, which then
+took the place of the first): the repair after global routing added 56
+buffers and resized 13 cells for slew, then 200 resizes for setup (+30.2 ps)
+and 609 hold buffers (+14.4 ps). Detailed route 90 minutes and 19.9 GB at 6
+threads, 20,850 violations after the first pass and 0 at the end.
+
+Its whole sign-off run passed every check but electrical, which failed only
+because its pending row had nothing left under it: slew now passes at every
+corner. The row was removed for the next run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - First route
+     - Second route
+   * - Setup, SS
+     - +20.5 ps
+     - +10.5 ps
+   * - Hold (SS, TT, FF)
+     - +11.9, +12.1, +7.0 ps
+     - +10.7, +8.4, +7.7 ps
+   * - Slew
+     - 42 pins up to 341.4 ps
+     - met
+   * - Clock slew (TT, limit 60 ps)
+     - 51.4 ps
+     - 56.3 ps
+   * - Power (TT, workload)
+     - 16.64 mW
+     - 16.64 mW
+   * - Static drop
+     - 0.26%
+     - 0.25%
+
+The first route stays in ``build/flow/cfs_encoder_scan1`` of the build machine
+and is not part of the record.

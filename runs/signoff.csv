@@ -20,19 +20,19 @@ cfs_encoder,bench_max_group_spread,10
 cfs_encoder,bench_paired_points_per_1024,885
 cfs_encoder,bench_steered40_points_per_1024,1024
 cfs_encoder,bench_unsteered_points_per_1024,1024
-cfs_encoder,cell_area_um2,8678.1
+cfs_encoder,cell_area_um2,8682.68
 cfs_encoder,core_area_um2,18054.9
 cfs_encoder,die_area_um2,18675.3
 cfs_encoder,excepted_endpoints,23352
 cfs_encoder,exceptions,9
-cfs_encoder,hold_slack_ns,0.007029
+cfs_encoder,hold_slack_ns,0.007747
 cfs_encoder,max_delays_ns,10.943
 cfs_encoder,period_ns,0.943
-cfs_encoder,power_mw,16.6398
-cfs_encoder,setup_slack_ns,0.020466
+cfs_encoder,power_mw,16.6407
+cfs_encoder,setup_slack_ns,0.010546
 cfs_encoder,synth_cells,53300
 cfs_encoder,timed_endpoints,59164
-cfs_encoder,wire_length_um,363028
+cfs_encoder,wire_length_um,363228
 cfs_slice,bench_cycles,8818
 cfs_slice,bench_idle_end_ns,2542
 cfs_slice,bench_idle_start_ns,342
