@@ -55,10 +55,13 @@ ci-encoder-place:
 
 ci-early: ci-slice-place ci-encoder-place
 	$(MAKE) --no-print-directory -f flow/Makefile.top early-top-synth
-	$(MAKE) --no-print-directory scan-enable SCAN_ENABLE_ODB=ci/results/3_3_place_gp.odb
+	$(MAKE) --no-print-directory scan-enable SCAN_ENABLE_ODB=ci/results/3_3_place_gp.odb SCAN_ENABLE_SLACK=0
 
 # Scan enable timed from its port to every SE pin in shift mode, on each partition
+# CI's quick placements have no buffer tree on scan_en, so there only the coverage is judged.
 SCAN_ENABLE_ODB ?= results/6_final.odb
+SCAN_ENABLE_SLACK ?= 1
+export SCAN_ENABLE_SLACK
 
 scan-enable:
 	bash scripts/scan_enable.sh cfs_slice build/flow/cfs_slice/$(SCAN_ENABLE_ODB)

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Scan enable timing in shift mode
 # Usage: scripts/scan_enable.sh LEVEL ODB [SDC]
+# SCAN_ENABLE_SLACK=0 judges only that every SE pin is timed, for a placement without repair
 set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp

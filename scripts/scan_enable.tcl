@@ -84,6 +84,11 @@ if {$worst ne ""} {
   report_checks -from [get_ports scan_en] -to [get_pins $worst_pin] -path_delay max -format full_clock_expanded
 }
 say "untimed SE pins: $untimed, SE pins with negative setup slack: $failing"
+# A placement without repair has no buffer tree on scan_en, so only the coverage is judged there
+if {[info exists ::env(SCAN_ENABLE_SLACK)] && $::env(SCAN_ENABLE_SLACK) eq "0"} {
+  say "setup slack not judged (SCAN_ENABLE_SLACK=0)"
+  set failing 0
+}
 if {$untimed > 0 || $failing > 0} {
   say "FAIL"
   exit 1
