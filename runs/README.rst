@@ -458,6 +458,16 @@ that the stage did not produce the figure.
      - 0, DRC and LVS pass
      - 69,482 cells (size passes), 139 inferred gates; 23 checks pass; open:
        slack, clocks (89.7 ps), electrical (bank gate outputs unbuffered)
+   * - `encoder-scan-1`_
+     - encoder
+     - route, whole sign-off runs, recorded
+     - +10.5
+     - 
+     - +7.7
+     - 0
+     - 0, DRC and LVS pass
+     - SIGNOFF PASS, 27 checks; scan_en timed in shift mode; second route
+       with a 20% slew margin after global routing
 
 .. _first-synthesis: first-synthesis.rst
 .. _encoder-place-1: encoder-place.rst
@@ -506,3 +516,4 @@ that the stage did not produce the figure.
 .. _synth-gates-1: synth-gates-1.rst
 .. _encoder-gated-1: encoder-gated-1.rst
 .. _slice-gated-1: slice-gated-1.rst
+.. _encoder-scan-1: encoder-scan-1.rst

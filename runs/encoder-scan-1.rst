@@ -112,3 +112,16 @@ corner. The row was removed for the next run.
 
 The first route stays in ``build/flow/cfs_encoder_scan1`` of the build machine
 and is not part of the record.
+
+Third whole sign-off run
+------------------------
+
+``signoff run signoff/cfs_encoder.toml -j 4 --record`` on the second route,
+with the electrical row gone from ``signoff/pending`` (31 minutes)::
+
+    SIGNOFF PASS cfs_encoder: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The figures are those of the second route above (setup +10.5 ps at SS, hold
++7.7 ps at FF in both modes, shift-mode setup +2,734.7 ps, clock slew 56.3 ps,
+power 16.64 mW, static drop 0.25%). The encoder is signed off at its targets.
+
