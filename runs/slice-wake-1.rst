@@ -1,0 +1,51 @@
+Slice on the current RTL
+========================
+
+The slice built again from synthesis on the RTL of review rows S30 and S31
+(nine request queue entries, four decoder units, the SRAM output into the
+word windows, the read side's slot limit and decoded block count) with the
+wake register of its root gate (S34), at commit "Slice global route: the wake
+register is clocked up to 35 ps after the mean ..." for its settings. It ran
+in ``build/flow/cfs_slice_wake`` through ORFS with the slice's config:
+synthesis to the tree at 7 threads, the global route at 8 with the route
+settings of ``flow/Makefile.partitions`` (``SETUP_SLACK_MARGIN=30
+SLEW_MARGIN=20 CAP_MARGIN=20``), and the detailed route at 12.
+
+Trial on the RTL before the wake register
+-----------------------------------------
+
+A first build of the same RTL without the wake register stopped in its tree
+stage, where repair worked on 4,466 endpoints at -287.2 ps. Its worst paths,
+read on the tree before repair:
+
+- Bank 6's SRAM clocked at 1,465 ps (it sat behind 20 of the tree builder's
+  delay buffers, about 620 ps, and 5 gate feed buffers) against 550 ps at the
+  window registers that take its read data: -287.2 ps. With
+  ``sram_clock_align.tcl`` the tree-stage trial took 20 buffers out and
+  the SRAM-to-window paths read +310.4 ps (S33).
+- The root gate's enable at -325.7 ps: ``iss_pop_pin`` at the east edge,
+  clocked at 711 ps, reached the gate (clocked at 106 ps) through 300 ps of
+  repeaters on its fanout of 11 (S34).
+
+That build's tree-stage repair then ended at -62.7 ps (1,603 endpoints) and
+was stopped, since its RTL is not the one of record.
+
+Stages
+------
+
+- Synthesis: 78,402 cells, 71,762 without buffers and ties (bar 72,000); 151
+  clock gates, 15,994 flops.
+- Placement: setup -21.8 ps after the placement repair (44 endpoints, at the
+  output ``rd_ready``).
+- Clock tree: the gate feed put 25 buffers on the 8 bank gates' outputs, the
+  SRAM clock alignment took 19 delay buffers out, and the gate balance read
+  352 free port registers at 607.1 ps on average. Setup -333.9 ps before
+  repair (an inferred gate's enable), -37.2 ps after it at 3 endpoints, all
+  at the wake register's input from the request valids; hold -13.5 ps at the
+  input pin registers after 214 hold buffers. The port clock balance left
+  392 port registers with the worst at +60.3 ps from the mean and 31 over 25
+  ps.
+- Global route: ``late_capture.tcl`` clocked the wake register 30 ps later
+  (from -15.8 to +14.2 ps of the mean). Setup -22.8 ps after repair at 98
+  endpoints (TNS -26.5 ps), at ``iss_pop_pin``'s input: the pin register
+  stands at (140.9, 70.7) um, 152 um from its pin at the north-east corner.
