@@ -72,9 +72,10 @@ scan-enable:
 # on every level, then the project's own checks. It takes hours and runs outside CI.
 .PHONY: signoff layout signoff-runs own-checks handoff scan-enable
 
-# The encoder's and the top's last misses are mended by timing ECOs on their routed databases,
-# which read the parasitics (and the top's slew report) of a sign-off run on them. The slice of
-# record has no ECO: its ECO has not run to its end (runs/top-eco-3.rst), so it is left out here.
+# The top's last misses are mended by timing ECOs on its routed database, which read the
+# parasitics (and the slew report) of a sign-off run on it. The partitions have no ECO: the
+# encoder passes sign-off as routed (runs/encoder-scan-1.rst), and ECO routes on a routed
+# partition stop on the read-back faults of review row S28.
 # The top's two rounds are those of its record: the fourth ECO's margins (runs/top-eco-4.rst),
 # then the fifth's, which routes every signal net again and takes one named delay buffer out of a
 # late gated branch (runs/top-eco-5.rst). That name belongs to this build's clock tree: on another
@@ -86,8 +87,6 @@ TOP_ECO_TRIM ?= delaybuf_15_clk
 layout:
 	$(MAKE) --no-print-directory -j2 cts-slice finish-encoder
 	$(MAKE) --no-print-directory finish-slice
-	signoff run signoff/cfs_encoder.toml --only parasitics --out build/signoff/eco/cfs_encoder
-	$(MAKE) --no-print-directory -f flow/Makefile.partitions eco-encoder ECO_SIGNOFF_DIR=build/signoff/eco
 	$(MAKE) --no-print-directory -f flow/Makefile.top views
 	$(MAKE) --no-print-directory -f flow/Makefile.top finish-top
 	signoff run signoff/cfs_top.toml --only timing --out build/signoff/eco/cfs_top
