@@ -49,3 +49,6 @@ Stages
   (from -15.8 to +14.2 ps of the mean). Setup -22.8 ps after repair at 98
   endpoints (TNS -26.5 ps), at ``iss_pop_pin``'s input: the pin register
   stands at (140.9, 70.7) um, 152 um from its pin at the north-east corner.
+  Hold -35.7 ps after 467 hold buffers, at ``core_reset_pin``'s input. The
+  global route took 71 minutes, most of it in repair at one thread.
+- Detailed route: started at 12 threads once the global route had ended.
