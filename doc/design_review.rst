@@ -671,7 +671,11 @@ slots of the built design.
      - ``make scan-enable`` (``scripts/scan_enable.sh``: every SE pin of the
        partitions reached by a timed path in shift mode; it fails with the
        former ``shift.sdc``), and each level's sign-off timing in shift mode.
-       Open: the top's check, which needs the partitions' views.
+       Open: the top's shift mode ends ``scan_en`` at the partitions' pins,
+       because the partitions' views carry no arc for it. With ``scan_en``
+       left free in the view constraints, the views' derate step found no
+       hold path from ``scan_en`` to ``clk`` (FLW-993), so the views keep it
+       at 0.
    * - S33
      - With the bank SRAMs feeding the word windows directly (S31), each bank
        gate clocks only its SRAM. The SRAM clock pins are off their nets
