@@ -113,6 +113,17 @@ corner. The row was removed for the next run.
 The first route stays in ``build/flow/cfs_encoder_scan1`` of the build machine
 and is not part of the record.
 
+Layout
+------
+
+.. image:: ../doc/images/encoder_scan1.png
+   :width: 300
+   :alt: Routed encoder, M2 to M7
+
+The routed encoder of the second route (97.1 x 192.3 um, M2 to M7 shown,
+``scripts/layout_image.py`` on its GDS): the transpose SRAMs on the west side,
+the four lanes east of them.
+
 Third whole sign-off run
 ------------------------
 
