@@ -469,6 +469,16 @@ that the stage did not produce the figure.
      - SIGNOFF PASS, 27 checks; scan_en timed in shift mode; second route
        with a 20% slew margin after global routing
 
+   * - `slice-wake-1`_
+     - slice
+     - synthesis to detailed route
+     - -22.8
+     - -26.5
+     - -35.7
+     - 0
+     - 
+     - 71,762 cells (bar 72,000); figures after the global route; SRAM
+       clock alignment and the wake register (S33, S34)
 .. _first-synthesis: first-synthesis.rst
 .. _encoder-place-1: encoder-place.rst
 .. _encoder-place-2: encoder-place.rst
@@ -517,3 +527,4 @@ that the stage did not produce the figure.
 .. _encoder-gated-1: encoder-gated-1.rst
 .. _slice-gated-1: slice-gated-1.rst
 .. _encoder-scan-1: encoder-scan-1.rst
+.. _slice-wake-1: slice-wake-1.rst
