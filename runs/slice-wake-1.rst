@@ -51,4 +51,14 @@ Stages
   stands at (140.9, 70.7) um, 152 um from its pin at the north-east corner.
   Hold -35.7 ps after 467 hold buffers, at ``core_reset_pin``'s input. The
   global route took 71 minutes, most of it in repair at one thread.
-- Detailed route: started at 12 threads once the global route had ended.
+- Detailed route: 39,188 violations after the first pass, 6,050 after the
+  second, 229 after the fourth, 0 at the end (103 minutes and 35.9 GB at 12
+  threads). The finished slice has its GDS (``6_final.gds``).
+
+.. image:: ../doc/images/slice_wake1.png
+   :width: 360
+   :alt: Routed slice, M2 to M7
+
+The routed slice (M2 to M7 shown, ``scripts/layout_image.py`` on its GDS):
+the eight bank SRAMs and the line-offset table along the west and north
+sides.
