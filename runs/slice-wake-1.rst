@@ -62,3 +62,43 @@ Stages
 The routed slice (M2 to M7 shown, ``scripts/layout_image.py`` on its GDS):
 the eight bank SRAMs and the line-offset table along the west and north
 sides.
+
+Timing sign-off, part of the checks
+-----------------------------------
+
+Too little of the session was left for a whole sign-off run. ``signoff run
+signoff/cfs_slice.toml --only lock,parasitics,corners,slack,clocks,electrical,size
+-j 8 --out build/signoff/slice_timing`` (not recorded):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - This run
+     - slice-gated-1 (former RTL)
+   * - Size
+     - pass (71,762 cells)
+     - pass (69,482)
+   * - Setup, SS
+     - -66.1 ps at 19 of 32,991 endpoints (TNS -386 ps),
+       ``fill.group[3].engine.block[0]`` to ``width_three[2]``
+     - -30.7 ps at 203 endpoints
+   * - Hold
+     - -31.4 ps at SS (41 endpoints, ``core_reset`` to ``core_reset_pin``),
+       -28.0 ps at TT and -24.2 ps at FF (``rq_steps[12]`` to its pin
+       register), the same in shift mode
+     - -20.9 ps at SS, -11.9 ps at FF
+   * - Slew, SS
+     - 112 pins over 320 ps, up to 478 ps (``_087790_/A``)
+     - 31 pins, up to 598 ps
+
+Parasitics and corners pass. The clocks check had not ended when the
+session's time ran out and the run was stopped, so clock slew and port skew
+are not judged.
+
+Open: the setup miss inside the fill group's cursor logic (the width look-up
+two blocks ahead), which the flow's estimate after global routing did not
+show; the input pin registers' hold; the slew at 112 pins, whose drivers are
+not yet traced; the clocks check; and a whole sign-off run.
+
