@@ -471,14 +471,14 @@ that the stage did not produce the figure.
 
    * - `slice-wake-1`_
      - slice
-     - synthesis to detailed route
-     - -22.8
-     - -26.5
-     - -35.7
+     - route, part of the sign-off checks
+     - -66.1
+     - -386
+     - -31.4
      - 0
-     - 
-     - 71,762 cells (bar 72,000); figures after the global route; SRAM
-       clock alignment and the wake register (S33, S34)
+     - 0
+     - 71,762 cells (size passes); slew over at 112 pins; clocks not
+       judged; SRAM clock alignment and the wake register (S33, S34)
 .. _first-synthesis: first-synthesis.rst
 .. _encoder-place-1: encoder-place.rst
 .. _encoder-place-2: encoder-place.rst
