@@ -41,9 +41,14 @@ if {[env_var_exists_and_non_empty ECO_SDC]} {
 }
 
 proc eco_report {label} {
-  puts "ECO $label: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
-    TNS [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps,\
-    hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+  set worst {}
+  foreach delay {max min} {
+    set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+    lappend worst [expr {$path eq "" ? "none" : [get_full_name [get_property $path endpoint]]}]
+  }
+  puts "ECO $label: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps\
+    ([lindex $worst 0]), TNS [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps,\
+    hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps ([lindex $worst 1])"
 }
 eco_report before
 
@@ -234,6 +239,38 @@ if {[env_var_equals ECO_REPAIR_DESIGN 1]} {
   eco_report "after repair_design"
 }
 
+# Split the loads of nets over the slew limit where ECO_SPLIT_REPORT (sign-off's max_slew report at
+# the slow corner) is set: at most ECO_SPLIT_LOADS loads a buffer of ECO_SPLIT_CELL
+# (flow/common/slew_split.tcl). The new nets carry no extracted parasitics in this session.
+if {[env_var_exists_and_non_empty ECO_SPLIT_REPORT]} {
+  source $::env(FLOW_COMMON)/slew_split.tcl
+  slew_split::run $::env(ECO_SPLIT_REPORT) $::env(ECO_SPLIT_LOADS) $::env(ECO_SPLIT_CELL)
+  eco_report "after the slew split"
+}
+
+# Clock repairs (flow/common/clock_fix.tcl): clock buffers over ECO_CLOCK_RECENTRE_UM from their
+# register sinks move to them, and port registers over ECO_PORT_SKEW_PS from the port registers'
+# mean clock arrival move one tree level up or get a clock buffer
+if {[env_var_exists_and_non_empty ECO_CLOCK_RECENTRE_UM] || [env_var_exists_and_non_empty ECO_PORT_SKEW_PS]} {
+  source $::env(FLOW_COMMON)/clock_fix.tcl
+  if {[env_var_exists_and_non_empty ECO_CLOCK_RECENTRE_UM]} {
+    clock_fix::recentre $::env(ECO_CLOCK_RECENTRE_UM)
+  }
+  if {[env_var_exists_and_non_empty ECO_PORT_SKEW_PS]} {
+    clock_fix::port_skew $::env(ECO_PORT_SKEW_PS) $::env(ECO_SETUP_MARGIN)
+  }
+  eco_report "after the clock repairs"
+}
+
+# Clock the registers named in ECO_CLOCK_DELAY later, within ECO_CLOCK_DELAY_LIMIT ps of the mean
+# clock arrival, until their setup slack reaches ECO_CLOCK_DELAY_GOAL ps (flow/common/clock_delay.tcl)
+if {[env_var_exists_and_non_empty ECO_CLOCK_DELAY]} {
+  source $::env(FLOW_COMMON)/clock_delay.tcl
+  clock_delay::run $::env(ECO_CLOCK_DELAY) $::env(ECO_CLOCK_DELAY_LIMIT) $::env(ECO_CLOCK_DELAY_GOAL) \
+    $::env(ECO_HOLD_MARGIN)
+  eco_report "after the clock delay"
+}
+
 # Repair setup, then hold
 # ECO_SETUP_ARGS adds options to the setup repair. The slice's first ECO stopped in its buffer
 # removal moves, which estimate the new net from the global route's trees: with RSZ-0074 ('found
@@ -257,7 +294,12 @@ repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $::env(ECO_HOL
 # window (flow/common/hold_window.tcl)
 if {[env_var_exists_and_non_empty ECO_HOLD_WINDOW]} {
   source $::env(FLOW_COMMON)/hold_window.tcl
-  hold_window::run $::env(ECO_HOLD_WINDOW) $::env(ECO_SETUP_MARGIN)
+  # ECO_HOLD_WINDOW_SETUP (ps): the setup slack that the window's buffers leave, ECO_SETUP_MARGIN by default
+  set window_setup $::env(ECO_SETUP_MARGIN)
+  if {[env_var_exists_and_non_empty ECO_HOLD_WINDOW_SETUP]} {
+    set window_setup $::env(ECO_HOLD_WINDOW_SETUP)
+  }
+  hold_window::run $::env(ECO_HOLD_WINDOW) $window_setup
 }
 # ECO_SLEW_REPORT (sign-off's max_slew report at the slow corner): the drivers of the nets over the
 # limit there are upsized until the slew is under ECO_SLEW_TARGET ps (flow/common/slew_drivers.tcl)
