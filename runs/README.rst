@@ -477,8 +477,20 @@ that the stage did not produce the figure.
      - -31.4
      - 0
      - 0
-     - 71,762 cells (size passes); slew over at 112 pins; clocks not
-       judged; SRAM clock alignment and the wake register (S33, S34)
+     - 71,762 cells (size passes); slew over at 112 pins; clocks: port
+       skew 57.9 ps, clock slew 63.4 ps at TT; SRAM clock alignment and the
+       wake register (S33, S34)
+   * - `top-grt-2`_
+     - top
+     - global route
+     - -1.3
+     - 
+     - -151.9
+     - 0
+     - 
+     - 6,591 cells at the top; on the views of encoder-scan-1 and
+       slice-wake-1; hold misses at the request gate's branch and the ring
+       station's clocks; not routed
 .. _first-synthesis: first-synthesis.rst
 .. _encoder-place-1: encoder-place.rst
 .. _encoder-place-2: encoder-place.rst
@@ -528,3 +540,4 @@ that the stage did not produce the figure.
 .. _slice-gated-1: slice-gated-1.rst
 .. _encoder-scan-1: encoder-scan-1.rst
 .. _slice-wake-1: slice-wake-1.rst
+.. _top-grt-2: top-grt-2.rst

@@ -93,12 +93,35 @@ signoff/cfs_slice.toml --only lock,parasitics,corners,slack,clocks,electrical,si
      - 112 pins over 320 ps, up to 478 ps (``_087790_/A``)
      - 31 pins, up to 598 ps
 
-Parasitics and corners pass. The clocks check had not ended when the
-session's time ran out and the run was stopped, so clock slew and port skew
-are not judged.
+Parasitics and corners pass. The clocks check had not ended when that
+session's time ran out and the run was stopped. It ran again on its own in the
+next session (``signoff run signoff/cfs_slice.toml --only lock,clocks -j 4
+--out build/signoff/slice_clocks``, 19 minutes, not recorded): 13 of 16 items
+pass. Port skew at SS is 57.9 ps against 47.15 ps
+(``fill.store[0].slots.slot_data[496]`` at 650.4 ps, mean 592.5 ps; 2 of 368
+port registers over), and clock slew at TT is 63.4 ps against 60 ps at 12
+register clock pins (``fill.group[0].engine.window[61]``) in both modes. The
+slew comes from the leaf buffer ``clkbuf_3_7__f__073710_``, which stood at
+(27, 156) um with its dummy load, 45 um from its 11 registers, so that 18.6 fF
+of wire hung on the leaf net.
 
-Open: the setup miss inside the fill group's cursor logic (the width look-up
-two blocks ahead), which the flow's estimate after global routing did not
-show; the input pin registers' hold; the slew at 112 pins, whose drivers are
-not yet traced; the clocks check; and a whole sign-off run.
+Traced in the same session:
+
+- The 112 slew pins are all loads of one net, ``net21353``: ``place21354``
+  (BUFx8, SLVT) drives 142 inputs of fill group 3's width look-up inside 13
+  by 13 um. The driver's own output slew is 126 ps; the routed tree has 12
+  kohm over 402 segments in sign-off's extraction and 21.2 fF of wire, so the
+  far pins see 154 ps of wire delay and 478 ps of slew. The setup miss at
+  ``width_three[2]`` runs through the same net (its XNOR takes 125 ps with
+  that input slew).
+- Setup at ``iss_pop_pin``: -16.0 ps. The data path from the pin is 123 ps,
+  but the register is clocked 113 ps before the input budget's reference
+  register at SS (its clock buffer hangs one level above the leaves).
+- Hold at the input pin registers: ``rq_group_pin[1]`` had setup +68.3 ps and
+  hold -23.7 ps at FF, with its clock 84 ps before the reference register at
+  SS and 47.6 ps after it at FF. A hold buffer costs about 2.2 ps of setup at
+  SS for each ps of hold at FF, so that window holds hold at about 0 with
+  setup near 16 ps and no margin on either.
+
+These are the inputs of the slice's ECO (runs/slice-eco-1.rst).
 

@@ -76,6 +76,9 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
 # level on each tree level that holds a net over 80 um (flow/common/clock_split.tcl).
 export CTS_BUF_DISTANCE = 60
 export CLOCK_NET_SPLIT = 80
+# Tree nets whose straight feed crosses a partition are fed through the channels (top-grt-2: the
+# ring station's clock read 874 ps of slew on such a net at global route; partition_clock_feed.tcl)
+export TOP_CLOCK_CHANNELS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 export TOP_SDC = $(SDC_FILE)

@@ -485,6 +485,43 @@ namespace eval partition_clock_feed {
     balance
   }
 
+  # Feed every clock sink of the top's own tree (buffers, clock gates, registers) through the
+  # channels where its feed crosses a partition, as for a partition's clock pin. On the top of run
+  # top-grt-2 the ring clock reached its station's split buffers at x = 552 um from level-4 buffers
+  # at x = 314 um across slice 1's column: the global route's parasitics read 874 ps of slew and
+  # 291 ps of wire delay on one such net, and the station's hold -153.7 ps, where the placement
+  # estimate read +64.3 ps. Sourced in POST_CTS_TCL after the tree's splits, before the balance.
+  proc tree {} {
+    set block [ord::get_db_block]
+    set sinks {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} continue
+      if {[string match feed_* [$inst getName]]} continue
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        lappend sinks $iterm
+      }
+    }
+    set added 0
+    set fed 0
+    foreach pin $sinks {
+      # A sink rebuilt by an earlier feed in this loop may have lost its net
+      if {[$pin getNet] eq "NULL"} continue
+      set count [feed $block $pin]
+      if {$count} {
+        incr added $count
+        incr fed
+      }
+    }
+    if {$added} {
+      global_connect
+    }
+    puts "Partition clock feed: $fed of [llength $sinks] tree sinks fed through the channels, $added buffers"
+    return $added
+  }
+
   # Line each partition's registers up with the top's free port registers
   proc balance {} {
     variable delay_step

@@ -15,6 +15,10 @@ if {[env_var_exists_and_non_empty CLOCK_NET_SPLIT]} {
   clock_split::run $::env(CLOCK_NET_SPLIT)
   global_connect
 }
+# Tree nets that cross a partition go through the channels (partition_clock_feed.tcl)
+if {[env_var_equals TOP_CLOCK_CHANNELS 1]} {
+  partition_clock_feed::tree
+}
 estimate_parasitics -placement
 gate_balance::run
 partition_clock_feed::run
