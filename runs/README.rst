@@ -490,7 +490,8 @@ that the stage did not produce the figure.
      - 
      - 6,591 cells at the top; on the views of encoder-scan-1 and
        slice-wake-1; hold misses at the request gate's branch and the ring
-       station's clocks; not routed
+       station's clocks; the second tree feeds tree nets through the
+       channels (ring clock met, request branch -97.2 ps); not routed
 .. _first-synthesis: first-synthesis.rst
 .. _encoder-place-1: encoder-place.rst
 .. _encoder-place-2: encoder-place.rst

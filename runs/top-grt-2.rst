@@ -52,11 +52,44 @@ in the database):
   ``clkbuf_4_12_0_ring_clk_regs`` at (317, 138) um on another route. With
   placement parasitics the same path keeps +64.3 ps at FF.
 
-Not routed: both misses come from the top's clock tree (long tree nets across
-the partitions whose routed delay differs from the placement estimate), so
-the tree changes first.
+Second tree: tree nets through the channels
+-------------------------------------------
 
-Next: the ring station's registers on one subtree built at the station, the
-long tree nets kept to the channels (or buffered where they leave a
-partition's column), the gate balance aimed at the input budget's reference,
-then the top routed on the views of the slice after its ECO.
+``partition_clock_feed::tree`` (``TOP_CLOCK_CHANNELS = 1``, in the tree
+stage's ``post_cts.tcl`` after the splits) feeds each sink of the top's own
+tree whose straight feed crosses a partition through the channels, as the
+partitions' clock pins already were. From the same placement, the tree and
+global route ran again (13 minutes at 4 threads): 11 of 3,201 tree sinks
+were fed, with 80 buffers, all but one on the ring clock (the level-4
+buffers to the station's split buffers, 251 to 383 um through the
+channels).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - First tree
+     - Second tree
+   * - Overflow, wire
+     - 0, 812,445 um
+     - 0, 812,953 um
+   * - Setup (flow)
+     - -1.3 ps
+     - -1.0 ps (``out_data[686]``)
+   * - Hold, ring clock (global route parasitics)
+     - -153.7 ps at SS
+     - +0.2 ps at FF, +14.1 ps at SS
+   * - Hold, core clock (global route parasitics)
+     - -97.3 ps at SS
+     - -97.2 ps at SS (``request[134]``), -40.6 ps (``accepted``); at FF
+       the encoder's sample inputs at -21.6 to -27.5 ps
+
+The request branch is unchanged: its registers are clocked at 1,349.1 ps,
++168.6 ps after the input budget's reference register
+(``u_buffers.state[1][0]``, 1,180.5 ps), behind the gate balance's two delay
+buffers (98.9 ps) and a long feed in the east region that the global route's
+repair buffered again (``max_length26119``).
+
+Next: the top routed from this global route once the slice's ECO has left the
+memory free, then its ECO on sign-off's parasitics (the request gate's delay
+buffers, hold at the encoder's sample pins) with the slice's new views.
