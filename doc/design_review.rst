@@ -708,3 +708,67 @@ slots of the built design.
      - The slice's tree stage (root gate enable met; the wake input at -37.2
        ps, then -12.6 ps in a trial with the late clock) and
        runs/slice-wake-1.rst.
+   * - S35
+     - The routed slice read 478 ps of slew at SS (limit 320 ps) at 112
+       pins, all loads of one net: a BUFx8 driving 142 inputs of a fill
+       group's width look-up inside 13 by 13 um. The driver's own slew was
+       126 ps; the routed tree had 12 kohm in sign-off's extraction, which
+       the estimate after global routing did not show, and setup missed by
+       66.1 ps through the same net.
+     - serious
+     - The slice's ECO splits the loads of each net in sign-off's slew report
+       by place, at most 24 a buffer (``flow/common/slew_split.tcl``): six
+       buffers, and setup in the ECO session from -66.1 to -20.3 ps.
+     - runs/slice-wake-1.rst (the trace) and runs/slice-eco-1.rst.
+   * - S36
+     - On the routed slice sign-off's clocks check failed: clock slew 63.4 ps
+       at TT (limit 60) where a leaf buffer stood 45 um from its 11
+       registers, and port skew 57.9 ps (bar 47.2) at 2 of 368 port
+       registers. The input pin register of ``iss_pop`` missed setup by 16
+       ps, clocked 113 ps before the input budget's reference register.
+     - serious
+     - ECO steps (``flow/common/clock_fix.tcl``, ``clock_delay.tcl``): 11
+       clock buffers over 40 um from their registers move to them; port
+       registers over 45 ps from the mean hang one tree level up where their
+       input keeps setup (two did, the wake register and ``rq_valid_pin``
+       did not); ``iss_pop_pin`` gets one clock buffer (setup -20.3 to +0.7
+       ps in the ECO session).
+     - runs/slice-eco-1.rst.
+   * - S37
+     - The slice's request pin registers have hold windows too narrow for a
+       buffer: ``rq_group_pin[1]`` had setup +68.3 ps and hold -23.7 ps at
+       FF, with its clock 84 ps before the input budget's reference register
+       at SS and 47.6 ps after it at FF (the pin registers hang below ten
+       delay buffers of the free tree, the reference below the root gate and
+       an inferred gate). A hold buffer costs about 2.2 ps of SS setup for
+       each ps of FF hold, so hold can reach about 0 with no margin.
+     - serious
+     - ``hold_window.tcl`` tries chains of one to three buffers within a
+       1 ps setup margin; after the ECO's hold repair 31 pins were left
+       under its 3 ps margin in the ECO session, the worst at -11.0 ps
+       (``rq_setup_pin``). A tree that reaches the pin registers and the
+       reference register through the same kinds of cells would widen the
+       window; not made.
+     - runs/slice-eco-1.rst.
+   * - S38
+     - At the top's global route the ring station's hold read -153.7 ps: its
+       clock crossed slice 1's column from level-4 buffers at x = 314 um to
+       split buffers at x = 552 um, and the net between two repair buffers
+       read 874 ps of slew on the global route (placement estimate +64.3 ps
+       of hold).
+     - serious
+     - ``partition_clock_feed::tree`` feeds every sink of the top's tree
+       whose straight feed crosses a partition through the channels (11
+       sinks, 80 buffers): the ring clock's hold is met at global route.
+     - runs/top-grt-2.rst.
+   * - S39
+     - At the top's global route the registers behind the request gate are
+       clocked 168.6 ps after the input budget's reference register, so the
+       request inputs miss hold by up to 97.2 ps at SS. At the tree stage
+       the gate balance had put the branch +19.9 ps from the ten free port
+       registers.
+     - serious
+     - Open: the branch's delay buffers are to come out in the top's ECO on
+       sign-off's parasitics (``ECO_CLOCK_TRIM`` now takes the gate
+       balance's buffers).
+     - runs/top-grt-2.rst; no run has checked a fix.

@@ -124,7 +124,8 @@ if {[env_var_equals ECO_PARTITION_BALANCE 1]} {
 # (runs/top-eco-4.rst): all 15 registers of its leaf lie within 1.5 ps of it, and the branch's gate
 # hangs under a chain of five tree-builder delay buffers (delaybuf_11_clk to delaybuf_15_clk,
 # about 16 ps each at FF and 30 ps at SS) that feeds nothing else. Each buffer named here must be a
-# delaybuf_* buffer with one load; its loads move to its input net and it is removed.
+# delaybuf_* buffer of the tree builder or a gate_delay_* buffer of gate_balance.tcl, with one load;
+# its loads move to its input net and it is removed.
 if {[env_var_exists_and_non_empty ECO_CLOCK_TRIM]} {
   foreach name $::env(ECO_CLOCK_TRIM) {
     set inst [$block findInst $name]
@@ -132,7 +133,8 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_TRIM]} {
       utl::error FLW 944 "ECO_CLOCK_TRIM: no instance $name"
     }
     set output [[$inst findITerm Y] getNet]
-    if {![string match delaybuf_* $name] || ![port_clock_balance::is_buffer $inst] || \
+    if {!([string match delaybuf_* $name] || [string match gate_delay_* $name]) || \
+        ![port_clock_balance::is_buffer $inst] || \
         $output eq "NULL" || [llength [$output getITerms]] != 2} {
       utl::error FLW 945 "ECO_CLOCK_TRIM: $name is not a delay buffer with one load"
     }
