@@ -492,6 +492,17 @@ that the stage did not produce the figure.
        slice-wake-1; hold misses at the request gate's branch and the ring
        station's clocks; the second tree feeds tree nets through the
        channels (ring clock met, request branch -97.2 ps); not routed
+   * - `slice-eco-1`_
+     - slice
+     - ECO on slice-wake-1
+     - +1.0 (ECO session)
+     - 0.0
+     - -11.0 (ECO session)
+     - 
+     - 
+     - slew split, clock fixes and delay, 123 hold buffers, 23 hold window
+       buffers; incremental route stopped twice (DRT-1231), full signal
+       route
 .. _first-synthesis: first-synthesis.rst
 .. _encoder-place-1: encoder-place.rst
 .. _encoder-place-2: encoder-place.rst
@@ -542,3 +553,4 @@ that the stage did not produce the figure.
 .. _encoder-scan-1: encoder-scan-1.rst
 .. _slice-wake-1: slice-wake-1.rst
 .. _top-grt-2: top-grt-2.rst
+.. _slice-eco-1: slice-eco-1.rst
