@@ -501,8 +501,8 @@ that the stage did not produce the figure.
      - 
      - 
      - slew split, clock fixes and delay, 123 hold buffers, 23 hold window
-       buffers; incremental route stopped twice (DRT-1231), full signal
-       route
+       buffers; incremental route stopped twice (DRT-1231); full signal
+       route stalled at about 1,080 violations and was stopped; not routed
 .. _first-synthesis: first-synthesis.rst
 .. _encoder-place-1: encoder-place.rst
 .. _encoder-place-2: encoder-place.rst

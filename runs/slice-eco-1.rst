@@ -65,6 +65,52 @@ Third route: every signal net
 -----------------------------
 
 The ECO ran again with ``ECO_FULL_ROUTE=1`` (``SLICE_ECO_ROUTE`` in
-``flow/Makefile.partitions``) at 12 threads: the same repair, then every
-signal net routed again from a full global route, the clock nets keeping
-their wires.
+``flow/Makefile.partitions``) at 12 threads: the same repair (the same
+figures line for line), then 86,499 signal nets routed again from a full
+global route, the clock nets keeping their wires except those of changed
+cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Minutes
+   * - 1
+     - 48,326
+     - 23.4
+   * - 2
+     - 5,901
+     - 21.4
+   * - 3
+     - 4,318
+     - about 20
+   * - 4
+     - 1,226
+     - 9.8
+   * - 5
+     - 1,085
+     - 6.5
+   * - 6, 7
+     - 1,080, 1,080
+     - 5.7, 5.6
+
+Peak memory 38.6 GB. The slice's own full route (slice-wake-1) had come down
+to 229 violations after its fourth pass; this one stood at about 1,080 from
+its fifth pass on, so it was stopped in its eighth pass, 97 minutes in, at
+the end of the session. The router writes no marker report before its end,
+so where the 1,080 lie was not read. Not yet checked: whether the ECO's own
+placements crowd a region, for example the 11 leaf clock buffers (BUFx12,
+routed with the tree's double-spacing rule) moved into the fill groups'
+window registers at x = 71 to 76 um, or the 146 hold buffers at the
+north-east request pins.
+
+Result
+------
+
+None: the ECO has no routed database yet, so no sign-off check has run on
+it. The figures of record for the slice stay those of slice-wake-1.
+
+Next: the ECO's placement judged at global route (congestion map and the
+regions of the changed cells) before another detailed route; the remaining
+input pin hold (S37) and the wake register (S34) in the same round.
