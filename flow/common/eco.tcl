@@ -499,7 +499,7 @@ foreach net [$block getNets] {
     dict set open [$net getName] 1
   }
 }
-global_route
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 set cleared 0
 foreach net [$block getNets] {
   if {![dict exists $open [$net getName]] && [llength [$net getGuides]]} {
@@ -512,6 +512,11 @@ puts "ECO: [dict size $open] nets without wires keep guides, [expr {$cleared}] o
 # Route the changes and fill
 # The database before detailed routing is kept, so that a stopped route can start again from it.
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+# ECO_STOP_BEFORE_DRT = 1 ends here, to judge the ECO's placement and global route first
+if {[env_var_equals ECO_STOP_BEFORE_DRT 1]} {
+  puts "ECO: stopped before the detailed route (ECO_STOP_BEFORE_DRT)"
+  exit 0
+}
 set drt_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend drt_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
