@@ -105,12 +105,25 @@ routed with the tree's double-spacing rule) moved into the fill groups'
 window registers at x = 71 to 76 um, or the 146 hold buffers at the
 north-east request pins.
 
+Global route of the ECO, judged after the stall
+-----------------------------------------------
+
+The same ECO ran once more to its full global route and stopped there
+(``ECO_STOP_BEFORE_DRT=1``, 14 minutes; ``5_4_eco_placed.odb`` kept). The
+global route's congestion report lists one overflow: vertical, capacity 10
+and usage 11, at (71.3, 100.9) um, among the clock nets of the fill groups'
+window gates (``clknet_*__073707_``, ``__073718_``, ``__073617_``), next to
+where the clock fixes moved 11 leaf buffers. So the global route is nearly
+clean, and the detailed route's 1,080 violations are local; where they lie
+was not read.
+
 Result
 ------
 
 None: the ECO has no routed database yet, so no sign-off check has run on
 it. The figures of record for the slice stay those of slice-wake-1.
 
-Next: the ECO's placement judged at global route (congestion map and the
-regions of the changed cells) before another detailed route; the remaining
-input pin hold (S37) and the wake register (S34) in the same round.
+Next: a detailed route of ``5_4_eco_placed.odb`` with its marker report
+written at a middle pass (``DETAILED_ROUTE_END_ITERATION``) to see where the
+violations lie; a trial without the leaf buffer moves; the remaining input
+pin hold (S37) and the wake register (S34) in the same round.
