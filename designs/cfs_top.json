@@ -43,6 +43,7 @@
     "plusargs": [
       "+test=workload",
       "+test=throughput +seed=2",
+      "+test=bursty +seed=37",
       "+test=lines",
       "+test=overflow",
       "+test=spread",

@@ -1545,15 +1545,17 @@ module cfs_tb;
         // Run: bursty widths
 
         // Give every channel runs of wide and narrow block positions, with each group stream kept
-        // to a width sum of 1,900 so that it fits its 16,384 bits
-        static function automatic void make_bursty_event(int slot, int run_length);
+        // to a width sum of 1,900 so that it fits its 16,384 bits. The first run is wide, or narrow
+        // with narrow_first, so that the decoders enter every wide run with the lead that they
+        // built on narrow blocks.
+        static function automatic void make_bursty_event(int slot, int run_length, bit narrow_first);
             int widths [4 * POSITIONS];
             int total;
             int pick;
             for (int stream = 0; stream < 16; stream++) begin
                 total = 0;
                 for (int b = 0; b < 4 * POSITIONS; b++) begin
-                    if ((b / 4 / run_length) % 2 == 0)
+                    if ((b / 4 / run_length) % 2 == int'(narrow_first))
                         widths[b] = random_range(12, 14);
                     else
                         widths[b] = random_range(0, 2);
@@ -1574,14 +1576,20 @@ module cfs_tb;
             end
         endfunction
 
-        // Read the five workload lines at start group 0 from one bursty event per run length,
-        // each event alone in the store and with 63 credits held, and hold every line to the
-        // throughput targets
+        // Read the five workload lines at start group 0 from bursty events, each event alone in
+        // the store and with 63 credits held, and hold every line to the throughput targets.
+        // One event per run length starts wide; then narrow_events events with runs of 8 start
+        // narrow (+narrow_events=N, default 8), where a group's fetch falls behind most often.
         static task automatic run_bursty();
             int run_lengths [3];
             int first_line;
             int line;
             int slot;
+            int events;
+            int narrow_events;
+            int run_length;
+            int r;
+            bit narrow_first;
             longint span;
             longint rate;
             longint worst [3][3];
@@ -1593,6 +1601,8 @@ module cfs_tb;
             run_lengths = '{2, 4, 8};
             if (!$value$plusargs("runs=%d", only))
                 only = 0;
+            if (!$value$plusargs("narrow_events=%d", narrow_events))
+                narrow_events = 8;
             reset_all();
 
             // Hold 63 credits, 47 of them beyond the consumer's own entries
@@ -1600,17 +1610,25 @@ module cfs_tb;
             manual_credits = consumer_extra;
             tick(consumer_extra + 4);
 
-            for (int r = 0; r < 3; r++) begin
-                worst[r][KIND_UNSTEERED] = 1024;
-                worst[r][KIND_STEERED] = 1024;
-                latency[r] = 0;
-                if (only != 0 && only != run_lengths[r])
+            for (int k = 0; k < 3; k++) begin
+                worst[k][KIND_UNSTEERED] = 1024;
+                worst[k][KIND_STEERED] = 1024;
+                latency[k] = 0;
+            end
+
+            events = 3 + narrow_events;
+            for (int e = 0; e < events; e++) begin
+                r = (e < 3) ? e : 2;
+                run_length = run_lengths[r];
+                narrow_first = e >= 3;
+                if (only != 0 && only != run_length)
                     continue;
-                slot = r;
-                phase($sformatf("runs of %0d positions", run_lengths[r]));
+                slot = e % 3;
+                phase($sformatf("event %0d, runs of %0d positions, %s first", e, run_length,
+                                narrow_first ? "narrow" : "wide"));
                 data_errors = errors;
-                make_bursty_event(slot, run_lengths[r]);
-                report_event(slot, $sformatf("bursty %0d", run_lengths[r]));
+                make_bursty_event(slot, run_length, narrow_first);
+                report_event(slot, $sformatf("bursty %0d", run_length));
                 if (errors != data_errors || event_overflows(slot)) begin
                     fail("bursty test data does not fit");
                     finish_run();
@@ -1629,43 +1647,45 @@ module cfs_tb;
                     line_setup_known[l] = 1'b1;
                 wait_drained();
 
-                // Report every line and keep the lowest rate of each kind
+                // Report every line that misses its target, and keep the lowest rate of each kind
                 for (int l = first_line; l < line_count; l++) begin
                     span = line_last_accept[l] - line_first_accept[l] + 1;
                     rate = line_points[l] * 1024 / span;
-                    $display("line %0d kind %0d, runs of %0d: %0d points in %0d cycles (%0d per 1,024), worst latency %0d",
-                             l, line_kind[l], run_lengths[r], line_points[l], span, rate, line_max_latency[l]);
+                    if (!narrow_first || rate < 1024)
+                        $display("line %0d kind %0d, event %0d, runs of %0d: %0d points in %0d cycles (%0d per 1,024), worst latency %0d",
+                                 l, line_kind[l], e, run_length, line_points[l], span, rate, line_max_latency[l]);
+                    if (line_kind[l] == KIND_UNSTEERED && rate < UNSTEERED_RATE)
+                        fail($sformatf("event %0d, runs of %0d: unsteered line %0d at %0d points per 1,024 cycles, below %0d",
+                                       e, run_length, l, rate, UNSTEERED_RATE));
+                    if (line_kind[l] == KIND_STEERED && rate < STEERED_RATE)
+                        fail($sformatf("event %0d, runs of %0d: steered line %0d at %0d points per 1,024 cycles, below %0d",
+                                       e, run_length, l, rate, STEERED_RATE));
                     if (line_kind[l] != KIND_OTHER && rate < worst[r][line_kind[l]])
                         worst[r][line_kind[l]] = rate;
                     if (line_kind[l] == KIND_UNSTEERED && line_max_latency[l] > latency[r])
                         latency[r] = line_max_latency[l];
                 end
-
-                // Fail once for each kind of line that misses its target
-                if (worst[r][KIND_UNSTEERED] < UNSTEERED_RATE)
-                    fail($sformatf("runs of %0d: unsteered line at %0d points per 1,024 cycles, below %0d",
-                                   run_lengths[r], worst[r][KIND_UNSTEERED], UNSTEERED_RATE));
-                if (worst[r][KIND_STEERED] < STEERED_RATE)
-                    fail($sformatf("runs of %0d: steered line at %0d points per 1,024 cycles, below %0d",
-                                   run_lengths[r], worst[r][KIND_STEERED], STEERED_RATE));
                 if (latency[r] > LATENCY_BOUND)
-                    fail($sformatf("runs of %0d: unsteered latency %0d cycles", run_lengths[r], latency[r]));
+                    fail($sformatf("event %0d, runs of %0d: unsteered latency %0d cycles", e, run_length, latency[r]));
             end
             wait_streams_idle();
 
             phase("figures");
             check_lines(0, line_count - 1);
-            for (int r = 0; r < 3; r++) begin
-                if (only != 0 && only != run_lengths[r])
+            for (int k = 0; k < 3; k++) begin
+                if (only != 0 && only != run_lengths[k])
                     continue;
-                figure($sformatf("bursty%0d_unsteered_points_per_1024", run_lengths[r]), worst[r][KIND_UNSTEERED]);
-                figure($sformatf("bursty%0d_steered40_points_per_1024", run_lengths[r]), worst[r][KIND_STEERED]);
-                figure($sformatf("bursty%0d_latency_cycles", run_lengths[r]), latency[r]);
+                figure($sformatf("bursty%0d_unsteered_points_per_1024", run_lengths[k]), worst[k][KIND_UNSTEERED]);
+                figure($sformatf("bursty%0d_steered40_points_per_1024", run_lengths[k]), worst[k][KIND_STEERED]);
+                figure($sformatf("bursty%0d_latency_cycles", run_lengths[k]), latency[k]);
             end
             $display("stall cycles inside unsteered lines: %0d with no credit held, %0d with a credit held",
                      stalls_without_credit[KIND_UNSTEERED], stalls_with_credit[KIND_UNSTEERED]);
             $display("stall cycles inside steered lines: %0d with no credit held, %0d with a credit held",
                      stalls_without_credit[KIND_STEERED], stalls_with_credit[KIND_STEERED]);
+            if (stalls_with_credit[KIND_UNSTEERED] != 0)
+                fail($sformatf("req_ready low in %0d cycles of unsteered lines with a credit held",
+                               stalls_with_credit[KIND_UNSTEERED]));
 
             phase("status");
             check_status("bursty");

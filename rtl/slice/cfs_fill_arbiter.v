@@ -9,6 +9,7 @@ module cfs_fill_arbiter (
     input  wire [7:0]  stream_row,
     input  wire [31:0] first_request,
     input  wire [31:0] second_request,
+    input  wire [15:0] window_fill,
     input  wire [31:0] request_word,
     output wire [3:0]  grant_first,
     output wire [3:0]  grant_second,
@@ -36,7 +37,36 @@ module cfs_fill_arbiter (
         end
     end
 
-    // Pick per bank: the encoder write, then first words, then second words, groups in rotating order
+    // Serve the groups in order of window fill, the emptiest window first, ties in rotating order
+    // On wide blocks a group needs nearly two words a cycle, so a group that loses its grants to
+    // its neighbours for a few cycles runs dry and decodes nothing. The order is registered, from
+    // the fills of the cycle before, so that it adds nothing to the grant path.
+    reg  [1:0]  place [0:3];
+    reg  [1:0]  rank [0:3];
+    reg  [1:0]  order_of [0:3];
+    reg         served_first;
+    integer r;
+
+    always @(*) begin
+        for (j = 0; j < 4; j = j + 1)
+            place[j] = j[1:0] - rotation;
+        for (j = 0; j < 4; j = j + 1) begin
+            rank[j] = 2'd0;
+            for (r = 0; r < 4; r = r + 1) begin
+                served_first = (window_fill[4*r+:4] < window_fill[4*j+:4])
+                             | ((window_fill[4*r+:4] == window_fill[4*j+:4]) & (place[r] < place[j]));
+                if ((r != j) & served_first)
+                    rank[j] = rank[j] + 2'd1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        for (j = 0; j < 4; j = j + 1)
+            order_of[rank[j]] <= j[1:0];
+    end
+
+    // Pick per bank: the encoder write, then first words, then second words, groups in that order
     reg  [3:0]  pick_first [0:7];
     reg  [3:0]  pick_second [0:7];
     reg  [3:0]  want_first;
@@ -58,7 +88,7 @@ module cfs_fill_arbiter (
             pick_first[b] = 4'd0;
             pick_second[b] = 4'd0;
             for (n = 0; n < 4; n = n + 1) begin
-                order = rotation + n[1:0];
+                order = order_of[n];
                 if (want_first[order] & ~taken_first) begin
                     pick_first[b][order] = 1'b1;
                     taken_first = 1'b1;

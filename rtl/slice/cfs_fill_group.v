@@ -37,6 +37,7 @@ module cfs_fill_group #(
     output reg  [3:0]   view_width_second,
     output wire [11:0]  view_tag_first,
     output wire [11:0]  view_tag_second,
+    output reg  [3:0]   window_fill,
     output wire         busy
 );
 
@@ -302,6 +303,14 @@ module cfs_fill_group #(
             fetch_first <= {8{first_next}} & (8'd1 << bank_next);
             fetch_second <= {8{second_next}} & (8'd1 << (bank_next + 3'd1));
         end
+    end
+
+    // Words fetched or asked for from the cursor word on, for the bank arbiter's order
+    always @(posedge clk) begin
+        if (reset | setup)
+            window_fill <= 4'd0;
+        else
+            window_fill <= (ahead[0][8:4] != 5'd0) ? 4'd15 : ahead[0][3:0];
     end
 
     assign busy = started & (need_init | init_go | row_request | row_wait | (|fetch_first) | want_one);

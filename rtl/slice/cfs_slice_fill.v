@@ -166,6 +166,7 @@ module cfs_slice_fill #(
     wire [15:0]  arrive_group;
     wire [7:0]   arrive_lap;
     wire         arbiter_busy;
+    wire [15:0]  window_fill;
 
     cfs_fill_arbiter arbiter (
         .clk            (clk),
@@ -176,6 +177,7 @@ module cfs_slice_fill #(
         .stream_row     (stream_row),
         .first_request  (fetch_first),
         .second_request (fetch_second),
+        .window_fill    (window_fill),
         .request_word   (fetch_word),
         .grant_first    (grant_first),
         .grant_second   (grant_second),
@@ -272,6 +274,7 @@ module cfs_slice_fill #(
                 .view_width_second (view_width_second[4*j+3:4*j]),
                 .view_tag_first    (view_tag_first[12*j+11:12*j]),
                 .view_tag_second   (view_tag_second[12*j+11:12*j]),
+                .window_fill       (window_fill[4*j+3:4*j]),
                 .busy              (group_busy[j])
             );
         end
