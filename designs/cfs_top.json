@@ -43,7 +43,6 @@
     "plusargs": [
       "+test=workload",
       "+test=throughput +seed=2",
-      "+test=bursty +seed=37",
       "+test=lines",
       "+test=overflow",
       "+test=spread",

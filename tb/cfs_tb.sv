@@ -1694,8 +1694,15 @@ module cfs_tb;
         // ------------------------------------------------------------------
         // Run: both throughput stress runs, one after the other
 
+        // The bursty events take their data from a seed of their own (+bursty_seed=N, default 37),
+        // with which the narrow-first events hold a case that the former rotating bank order
+        // failed (runs/bench-4.rst).
         static task automatic run_throughput();
+            int bursty_seed;
             run_queue_margin();
+            if (!$value$plusargs("bursty_seed=%d", bursty_seed))
+                bursty_seed = 37;
+            random_state = 32'h9e37_79b9 ^ (bursty_seed * 32'h85eb_ca6b);
             run_bursty();
             run_paired_decode();
         endtask
