@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-.PHONY: all ci bench model xcheck lock ci-function ci-early function-top function-slice function-encoder
+.PHONY: all ci bench model xcheck lock bursty-campaign ci-function ci-early function-top function-slice function-encoder
 
 all: ci
 
@@ -29,6 +29,10 @@ bench:
 # Protocol models, outside CI
 model:
 	bash scripts/run_models.sh
+
+# Bursty campaign: the bursty run over many seeds (BURSTY_FROM, BURSTY_TO, BURSTY_EVENTS), outside CI
+bursty-campaign:
+	bash scripts/bursty_campaign.sh
 
 # Four-state reset check in Icarus
 xcheck:

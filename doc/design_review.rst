@@ -772,3 +772,17 @@ slots of the built design.
        sign-off's parasitics (``ECO_CLOCK_TRIM`` now takes the gate
        balance's buffers).
      - runs/top-grt-2.rst; no run has checked a fix.
+   * - S40
+     - Unsteered lines still lost a cycle on bursty data that fits, in about
+       one event in 200 whose runs of 8 start narrow (issue 26): all four
+       groups of a slice enter a wide run at once, each needs about 1.7 words
+       a cycle from the eight shared banks, and with the groups in rotating
+       order one could lose its first word for several cycles running, run
+       its window dry and fall behind the read side for the rest of the
+       line.
+     - serious
+     - The bank arbiter serves the groups in order of window fill, emptiest
+       first, from a registered order. The throughput run's bursty events
+       start narrow and fail on the former order. Open: 2 of 10,000
+       narrow-first events still lose a cycle (``make bursty-campaign``).
+     - runs/bench-4.rst.

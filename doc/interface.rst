@@ -210,9 +210,10 @@ of 64 bits (16,384 bits). Bit b of a stream is bit ``b mod 64`` of word
 The event overflows when any stream of any group of any slice would pass bit
 16,383. The event is then dropped: nothing more is written for it, STATUS.
 overflow of the encoder is set, its COUNT (dropped events) is incremented, and
-every point read from the event returns zero in every channel. The buffer is
-still taken through FULL and READABLE and must be released as usual, so the
-beamformer keeps one read pass for each transmit event.
+every point read from the event returns zero in every channel. Indices,
+spread_error and index_end follow the requests on a dropped event as on any
+other. The buffer is still taken through FULL and READABLE and must be released
+as usual, so the beamformer keeps one read pass for each transmit event.
 
 Line-offset entries
 -------------------
@@ -337,8 +338,8 @@ the next cycle even if a credit arrives. A pulse that would raise the count
 above 63 is ignored and sets STATUS.credit_error of the top.
 
 ``out_active`` rises in the first cycle after the core reset has left every
-level, in the same cycle as ``smp_ready`` can first be high, and the consumer should then return one credit for each free entry of
-its buffer.
+level, in the same cycle as every ``smp_ready`` rises, and the consumer should
+then return one credit for each free entry of its buffer.
 
 Resets
 ------
@@ -456,13 +457,16 @@ return zero.
      - 0 overflow, 1 first_error
      - Dropped events.
    * - slice (1 to 4)
-     - 0 spread_error, 1 index_end (an index passed 511)
+     - 0 spread_error, 1 index_end (an index first passed 511; not set again
+       while it stays at 512)
      - Points copied to the output queue.
    * - top (5)
      - 0 protocol_error, 1 credit_error, 3:2 state of buffer 0, 5:4 state
        of buffer 1 (0 FREE, 1 FILLING, 2 FULL, 3 READABLE); bits 5:2 are
        read-only
      - Points issued to the output.
+
+Other STATUS bits read zero.
 
 Partition ports
 ---------------

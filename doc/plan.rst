@@ -58,8 +58,8 @@ The sign-off size check keeps its locked figures: 18,000 cells for the top,
 40,000 for the encoder and 48,000 for the slice, and a synthesized level may
 reach 1.5 times that (27,000, 60,000 and 72,000). At the first synthesis the
 slice was over its bar by 12,314 cells. With clock gates inferred for every
-enable of 32 flops or more, the slice now synthesizes to 71,540 cells without
-buffers and ties and the encoder to 48,749.
+enable of 32 flops or more, the slice synthesizes to 71,346 cells without
+buffers and ties (runs/slice-fetch-1.rst) and the encoder to 48,749.
 
 The slice parameter ``DECODERS`` (block decoders per slice) is 5 and may be
 set from 4 to 8. Five is the smallest setting that holds the throughput
