@@ -179,6 +179,9 @@ first after reset. The top keeps the state of each buffer.
      - Every slice has written the event, or the event was dropped and every
        slice has seen its end. Line starts on it can be accepted.
 
+A buffer becomes READABLE at most 77 cycles after its event's last beat is
+taken.
+
 A buffer returns to FREE when the point that carries the release bit is issued
 to the output. A slice can report the end of an event while its buffer is still
 FILLING, because a dropped event ends on every lane at once, so the top records
@@ -359,7 +362,8 @@ Resets
        ``smp_ready``, ``req_ready`` and ``out_active`` are low from the first
        edge at which the synchronized reset acts until the reset has left every
        level. The ring keeps running, and reads then return the core's reset
-       values.
+       values. A ring write that reaches the core while the core reset acts
+       is lost.
    * - ``ring_rst_n`` low
      - 4 ``ring_clk`` cycles
      - Clears only the ring stations and the ring side of the register
@@ -412,7 +416,10 @@ data bytes with the register's value as the frame passes. Core-domain
 registers are copied into the ring domain through a handshake, and a read
 returns a value that the core held at most 8 ``ring_clk`` cycles before the
 header passed the station. A write reaches the core at most 8 ``ring_clk``
-cycles after the frame's last byte passed the station. Writes to read-only
+cycles after the frame's last byte passed the station. A STATUS clear takes
+effect in one ``clk`` cycle, which the crossing fixes only to within one
+cycle: a flag set before that cycle is cleared, and one set in it or later
+stays set. Writes to read-only
 registers and to unused addresses are ignored, and reads of unused addresses
 return zero.
 
@@ -473,7 +480,8 @@ Partition ports
 
 Every partition input and output is registered inside the partition, next to
 its pin. The partitions take synchronous, active-high resets that the top has
-already synchronized.
+already synchronized. The slice ignores its inputs in the first cycle in which
+``core_reset`` is low and takes them from the next.
 
 .. list-table:: ``cfs_encoder``
    :header-rows: 1

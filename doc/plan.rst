@@ -352,6 +352,23 @@ latency, because its line is set up before it is accepted. Points that wait in
 a slice for decoded samples take longer. The workload run measured 12 cycles on
 unsteered lines (see Throughput).
 
+An event's buffer becomes READABLE at most 77 cycles after its last beat is
+taken (the interface's bound), counted along the fill path. The join takes the
+last beat one cycle after the sample port, since each two-entry stream buffer
+holds at most one older beat then. The sets of positions 61 to 63 leave the
+transpose SRAMs eight rows each, ten cycles after their read starts, and the
+lane packs each set's four blocks at one a cycle with at most one held cycle
+before a block that crosses into a third word, so the last set has left the
+lane at most 51 cycles after the beat. The event's tail (four flush steps,
+eight table words, up to three held cycles and the finish step) takes 17
+cycles, and the end-of-event report reaches the top's buffer state through 9
+register stages (issue token, two place stages, the encoder's link pin, the
+slice's write pin, ``eoe_valid`` and its pin, the top's ``ended`` and state
+registers). A dropped event skips the flush and the table. Over 825 events of
+the bench's runs and of wide-tailed events (read with a probe, not a bench
+check), the longest was 70 cycles, on fitting events wide at their end, and
+dropped events took 48 to 53.
+
 Throughput
 ~~~~~~~~~~
 
