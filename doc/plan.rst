@@ -388,15 +388,32 @@ run ahead on narrow blocks up to the slot limit (see Depths). With only the
 pairs and a single decoder as units (three units at 5 or 6 decoders), a group
 on wide blocks got a decoder in about 84% of the cycles in which it wanted one.
 
+On wide blocks a group also needs about 1.7 words a cycle (W = 13), and when
+all four groups of a slice are on wide blocks at once they need about seven of
+the eight bank accesses of a cycle. Each group asks for its next one or two
+words, and a second word is granted only with the first, so a group whose
+first word meets another group's on the same bank gets nothing in that cycle.
+The bank arbiter therefore serves the groups in order of window fill (words
+fetched or asked for from the cursor word on), emptiest first, ties in
+rotating order, from an order registered in the cycle before. The decoders'
+lead is capped by the slot limit and the window by eight words, so a group that
+loses several cycles of grants on a wide run cannot catch up inside it, and
+the slice stays behind for the rest of the line; with the order in rotation
+that happened in about one event in 200 of the bursty events below that start
+narrow, and with the fill order in 2 of 10,000 (runs/bench-4.rst, review row
+S40). That remainder is an open miss of the unsteered target.
+
 Two runs measure throughput. The workload run (``+test=workload``) reads five
 lines from each of two noise events while the next event fills. The throughput
 run (``+test=throughput``) first reads three unsteered lines from each of 24
 noise events with 63 credits held (see Depths, Request queue), and then reads
-the five workload lines at start group 0 from three bursty events, in which
-every channel's block positions alternate between wide blocks (W = 12 to 14)
-and narrow ones (W = 0 to 2) in runs of 2, 4 or 8 positions, with every group's
-stream at most a sum of W of 1,900. The figures below are from the bench check
-of the current RTL, in which every output point matched the reference model.
+the five workload lines at start group 0 from bursty events, in which every
+channel's block positions alternate between wide blocks (W = 12 to 14) and
+narrow ones (W = 0 to 2), with every group's stream at most a sum of W of
+1,900: three events that start wide, with runs of 2, 4 and 8 positions, then
+eight events with runs of 8 that start narrow, from a seed of their own (37).
+The figures below are from the bench check of the current RTL, in which every
+output point matched the reference model.
 
 .. list-table::
    :header-rows: 1
@@ -429,14 +446,14 @@ of the current RTL, in which every output point matched the reference model.
      - at most 16
      - 10
    * - ``FIGURE burstyN_unsteered_points_per_1024``
-     - The lowest unsteered line of the bursty event with runs of N positions
+     - The lowest unsteered line of the bursty events with runs of N positions
        (N = 2, 4, 8).
      - at least 1,024
      - 1,024
    * - ``FIGURE burstyN_steered40_points_per_1024``
-     - The lowest steered line of the same event.
+     - The lowest steered line of the same events.
      - at least 960
-     - 1,024
+     - 1,024 (N = 2, 4), 1,020 (N = 8)
    * - ``FIGURE burstyN_latency_cycles``
      - The largest unsteered latency of the same event.
      - at most 14
@@ -444,14 +461,16 @@ of the current RTL, in which every output point matched the reference model.
 
 Both runs have no stall cycle inside a line. Over seeds 1 to 24 the workload
 gives 1,024, 1,024 and 12 cycles at every seed, and the throughput run passes
-at every seed. Over bursty seeds 1 to 100 every unsteered line runs at 1,024
-points per 1,024 cycles, every steered line at 1,012 or more, and the
-unsteered latency is at most 13 cycles.
+at every seed. The bursty run alone (``+test=bursty``, three wide-first and
+eight narrow-first events a seed) passes at seeds 1 to 100, with every
+steered line at 1,016 or more and the unsteered latency at most 13 cycles;
+the longer campaigns of narrow-first events are in runs/bench-4.rst.
 
-The table gives the bursty run and a Yosys synthesis of the slice (cells
-without buffers and ties, clock gates inferred for enables of 32 flops or
-more) for each ``DECODERS`` setting. The workload run gives 1,024, 1,024 and
-12 cycles at every setting.
+The table gives the bursty run at seeds 1 to 100 and a Yosys synthesis of the
+slice through its flow (cells without buffers and ties as the sign-off size
+check counts them, clock gates inferred for enables of 32 flops or more) for
+each ``DECODERS`` setting, on the current RTL. The workload run gives 1,024,
+1,024 and 12 cycles at every setting.
 
 .. list-table::
    :header-rows: 1
@@ -461,27 +480,27 @@ more) for each ``DECODERS`` setting. The workload run gives 1,024, 1,024 and
      - Bursty run
      - Slice cells
    * - 4
-     - fails at 15 of 100 seeds, down to 1,008 unsteered and 1,004 steered
-     - 67,456
+     - fails at 18 of 100 seeds, down to 1,008 unsteered and 1,000 steered;
+       the throughput run fails (paired decode 721, below 800)
+     - 68,631
    * - 5
-     - passes at 100 of 100 seeds, steered at least 1,012
-     - 71,540
+     - passes at 100 of 100 seeds, steered at least 1,016
+     - 71,346
    * - 6
-     - passes at 100 of 100 seeds, steered at least 1,012
-     - 73,799
+     - passes at 100 of 100 seeds, steered at least 1,016
+     - 74,189
    * - 7
-     - passes at 24 of 24 seeds, steered at least 1,016
-     - 75,218
+     - passes at 100 of 100 seeds, steered at least 1,016
+     - 75,041
    * - 8
-     - passes at 24 of 24 seeds, steered at least 1,016
-     - 80,827
+     - passes at 100 of 100 seeds, steered at least 1,016
+     - 81,193
 
 Four decoders miss the unsteered target on bursty data, and six or more are
-over the slice's bar of 72,000 cells, so ``DECODERS`` is 5. The margin on
-bursty data is small: a group that loses its fetch grants to other groups'
-fetches on the same banks for two cycles running can still cost a point, and
-an earlier version of the bursty data lost 4 points in 1,024 at one seed of
-100 with six decoders.
+over the slice's bar of 72,000 cells, so ``DECODERS`` is 5. In the remainder
+above a group waits for window words, not for a decoder (traced at seed 2,
+event 196, runs/bench-4.rst), so more decoders are not expected to act on it;
+no campaign has been run at other settings.
 
 Workload geometry
 ~~~~~~~~~~~~~~~~~
