@@ -768,10 +768,14 @@ slots of the built design.
        the gate balance had put the branch +19.9 ps from the ten free port
        registers.
      - serious
-     - Open: the branch's delay buffers are to come out in the top's ECO on
-       sign-off's parasitics (``ECO_CLOCK_TRIM`` now takes the gate
-       balance's buffers).
-     - runs/top-grt-2.rst; no run has checked a fix.
+     - Open. A tree-stage trial (gates moved onto the register tree,
+       ``gate_tree.tcl``) found the cause: the timer gives an input path no
+       reconvergence credit, so the 5% derates act on the whole of both
+       clock paths, about 130 ps at the top's latency of 1,300 ps, however
+       much of the tree they share. The trial balanced the gates to within
+       16 ps and left the hold at -84.8 ps. Next: delay on the input paths
+       within their setup window, or a shorter clock latency at the top.
+     - runs/top-grt-2.rst, runs/top-cts-s39.rst; no run has checked a fix.
    * - S40
      - Unsteered lines still lost a cycle on bursty data that fits, in about
        one event in 200 whose runs of 8 start narrow (issue 26): all four

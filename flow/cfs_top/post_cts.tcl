@@ -20,6 +20,13 @@ if {[env_var_equals TOP_CLOCK_CHANNELS 1]} {
   partition_clock_feed::tree
 }
 estimate_parasitics -placement
+# Clock gates onto the register tree, so that their registers share its trunk (gate_tree.tcl)
+if {[env_var_equals GATE_REGISTER_TREE 1]} {
+  source $::env(FLOW_COMMON)/gate_tree.tcl
+  gate_tree::run
+  global_connect
+  estimate_parasitics -placement
+}
 gate_balance::run
 partition_clock_feed::run
 
