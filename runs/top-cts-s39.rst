@@ -61,9 +61,15 @@ however much of the tree the two registers share. Sharing the trunk therefore
 cannot mend S39; the trials moved the hold only by the change in the gates'
 offsets.
 
+The flow's hold repair does not do it: on top-grt-2's tree stage database,
+``repair_timing -hold -hold_margin 10 -max_buffer_percent 100`` inserted 57
+hold buffers elsewhere and none on ``req_data[134]``'s path, which kept -97.3
+ps of hold at SS and -77.0 ps at FF with +190.3 ps of setup slack.
+
 What follows for the top: the input paths' hold is to be met by delay on the
-input paths (the request inputs' setup window is 943 - 471 ps less the same
-pessimism, enough for about 130 ps of hold buffers), or by a shorter clock
+input paths (the request input above has 190 ps of setup slack, room for the
+hold buffers it needs), for instance by a scripted step as
+``hold_window.tcl`` does at the slice's pins, or by a shorter clock
 latency at the top (the top's registers wait about 560 ps in the register
 tree's delay chain for the partitions' insertion delay). ``GATE_REGISTER_TREE``
 is left off.

@@ -1,0 +1,27 @@
+Slice with the window-fill bank order
+=====================================
+
+The slice built from synthesis on the RTL of commit "Slice fetch: bank arbiter
+serves the emptiest window first ..." (review row S40), with the flow settings
+of slice-wake-1 (``flow/cfs_slice/config.mk``, ``flow/Makefile.partitions``),
+in ``build/flow/cfs_slice``: synthesis to the tree stage at 7 threads
+(``make -f flow/Makefile.partitions cts-slice PARTITION_CORES=7``), the global
+route at 8 (``grt-slice``), the detailed route and finish at 12
+(``finish-slice``).
+
+Stages
+------
+
+- Synthesis: 77,912 cells, 71,346 without buffers and ties (size check, bar
+  72,000); 16,018 flops, 151 clock gates (``signoff run
+  signoff/cfs_slice.toml --only lock,size``: PASS).
+- Placement: setup -38.1 ps after the placement repair (1,327 endpoints, at a
+  fill group's ``width_two``), against -21.8 ps in slice-wake-1; global
+  placement 16 minutes.
+- Clock tree (55 minutes): the gate feed put 28 buffers on the 8 bank gates'
+  outputs, the SRAM clock alignment took 20 delay buffers out, the gate balance
+  read 352 free port registers at 608.4 ps on average. Setup -45.9 ps after
+  repair, at the wake register's input (as in slice-wake-1, where
+  ``late_capture.tcl`` mends it at global route); hold -18.3 ps at
+  ``rq_setup_pin`` after 1,111 hold buffers. The port clock balance left 392
+  port registers with the worst at +55.1 ps from the mean and 10 over 25 ps.
