@@ -790,3 +790,18 @@ slots of the built design.
        start narrow and fail on the former order. Open: 2 of 10,000
        narrow-first events still lose a cycle (``make bursty-campaign``).
      - runs/bench-4.rst.
+   * - S41
+     - Placement pulls an input's pin register towards its loads: in
+       slice-fetch-1 ``iss_pop``'s pin register stood 160 um from its pin at
+       the north-east corner, and its input read -112.8 ps of setup on the
+       global route's parasitics (-22.8 ps in slice-wake-1, at 152 um), while
+       the register's own paths had about 178 ps of slack.
+     - serious
+     - Open. ``pin_register_move.tcl`` (``make -f flow/Makefile.partitions
+       pin-move-slice``) moved the register and its D-pin gate beside the pin
+       on the global route's database, but its full global route of the
+       repaired design needed 43 extra iterations and read -420.9 ps of setup
+       and -156.6 ps of hold at window registers, so the slice was routed
+       from the unmoved database. Next: pin registers held at their pins
+       from placement on.
+     - runs/slice-fetch-1.rst.

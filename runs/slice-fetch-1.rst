@@ -25,3 +25,19 @@ Stages
   ``late_capture.tcl`` mends it at global route); hold -18.3 ps at
   ``rq_setup_pin`` after 1,111 hold buffers. The port clock balance left 392
   port registers with the worst at +55.1 ps from the mean and 10 over 25 ps.
+- Global route (50 minutes at 8 threads): no overflow (13 extra iterations),
+  875,891 um. ``late_capture.tcl`` clocked the wake register from -23.1 to
+  +29.3 ps of the mean. After repair (30 ps setup margin, 15 ps hold margin,
+  248 buffers, 1,741 hold buffers) hold met its margin, and setup read
+  -112.8 ps at ``iss_pop_pin``'s input (1,611 endpoints under the 30 ps
+  margin, TNS -5,646.8 ps against it). The pin register stood at (136.1,
+  68.8) um, 160 um from its pin at (186.5, 176.5) um; its own paths had about
+  178 ps of setup slack (tree stage, placement parasitics). Review row S41.
+- Pin register move (``make -f flow/Makefile.partitions pin-move-slice``,
+  ``pin_register_move.tcl``): the register and its D-pin gate moved to
+  (177.7, 168.5) um and the design was routed globally again: the input read
+  -75.5 ps, but the full global route needed 43 extra iterations (884,365
+  um) and the session read -420.9 ps of setup at window registers behind the
+  SRAMs and -156.6 ps of hold. Not traced further; the move was not kept, and
+  the detailed route started from the stage's own global route
+  (``5_1_grt_unmoved.odb``).
