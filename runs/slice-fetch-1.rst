@@ -38,6 +38,9 @@ Stages
   (177.7, 168.5) um and the design was routed globally again: the input read
   -75.5 ps, but the full global route needed 43 extra iterations (884,365
   um) and the session read -420.9 ps of setup at window registers behind the
-  SRAMs and -156.6 ps of hold. Not traced further; the move was not kept, and
+  SRAMs and -156.6 ps of hold. With placement parasitics the moved database
+read -132.5 ps at four clock gates' enables, which the register's output now
+reaches over 160 um of unbuffered wire (+178 ps before the move), so a move
+needs the repair run again after it. The move was not kept, and
   the detailed route started from the stage's own global route
   (``5_1_grt_unmoved.odb``).
