@@ -44,3 +44,12 @@ reaches over 160 um of unbuffered wire (+178 ps before the move), so a move
 needs the repair run again after it. The move was not kept, and
   the detailed route started from the stage's own global route
   (``5_1_grt_unmoved.odb``).
+- Detailed route (77 minutes, 34.6 GB at 12 threads): 41,715 violations
+  after the first pass, 7,005, 5,573, 217, 42, 13, 11, 11, then 0. The
+  finished slice has its GDS (``6_final.gds``).
+
+.. image:: ../doc/images/slice_fetch1.png
+   :width: 360
+   :alt: Routed slice, M2 to M7
+
+The routed slice (M2 to M7 shown, ``scripts/layout_image.py`` on its GDS).
