@@ -33,30 +33,40 @@ cfs_encoder,setup_slack_ns,0.010546
 cfs_encoder,synth_cells,53300
 cfs_encoder,timed_endpoints,59164
 cfs_encoder,wire_length_um,363228
-cfs_slice,bench_cycles,8818
+cfs_slice,bench_bursty2_latency_cycles,12
+cfs_slice,bench_bursty2_steered40_points_per_1024,1024
+cfs_slice,bench_bursty2_unsteered_points_per_1024,1024
+cfs_slice,bench_bursty4_latency_cycles,12
+cfs_slice,bench_bursty4_steered40_points_per_1024,1024
+cfs_slice,bench_bursty4_unsteered_points_per_1024,1024
+cfs_slice,bench_bursty8_latency_cycles,12
+cfs_slice,bench_bursty8_steered40_points_per_1024,1020
+cfs_slice,bench_bursty8_unsteered_points_per_1024,1024
+cfs_slice,bench_cycles,8807
 cfs_slice,bench_idle_end_ns,2542
 cfs_slice,bench_idle_start_ns,342
 cfs_slice,bench_latency_cycles,12
-cfs_slice,bench_line_setup_cycles,32
-cfs_slice,bench_line_setup_group0_cycles,32
-cfs_slice,bench_load_end_ns,8315
+cfs_slice,bench_line_setup_cycles,30
+cfs_slice,bench_line_setup_group0_cycles,31
+cfs_slice,bench_load_end_ns,8305
 cfs_slice,bench_load_start_ns,2542
 cfs_slice,bench_max_group_spread,10
-cfs_slice,bench_steered40_points_per_1024,1022
+cfs_slice,bench_paired_points_per_1024,885
+cfs_slice,bench_steered40_points_per_1024,1024
 cfs_slice,bench_unsteered_points_per_1024,1024
-cfs_slice,cell_area_um2,13473.6
-cfs_slice,core_area_um2,33897.6
-cfs_slice,die_area_um2,34697.6
-cfs_slice,excepted_endpoints,296
-cfs_slice,exceptions,10
-cfs_slice,hold_slack_ns,-0.020897
+cfs_slice,cell_area_um2,13632.5
+cfs_slice,core_area_um2,34086.8
+cfs_slice,die_area_um2,34889
+cfs_slice,excepted_endpoints,32634
+cfs_slice,exceptions,9
+cfs_slice,hold_slack_ns,-0.04822
 cfs_slice,max_delays_ns,10.943
 cfs_slice,period_ns,0.943
-cfs_slice,power_mw,39.2814
-cfs_slice,setup_slack_ns,-0.030665
-cfs_slice,synth_cells,75498
-cfs_slice,timed_endpoints,68604
-cfs_slice,wire_length_um,660457
+cfs_slice,power_mw,38.4859
+cfs_slice,setup_slack_ns,-0.046737
+cfs_slice,synth_cells,77912
+cfs_slice,timed_endpoints,82745
+cfs_slice,wire_length_um,703431
 cfs_top,bench_cycles,8818
 cfs_top,bench_idle_end_ns,2542
 cfs_top,bench_idle_start_ns,342

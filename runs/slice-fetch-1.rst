@@ -53,3 +53,52 @@ needs the repair run again after it. The move was not kept, and
    :alt: Routed slice, M2 to M7
 
 The routed slice (M2 to M7 shown, ``scripts/layout_image.py`` on its GDS).
+
+Sign-off
+--------
+
+``signoff run signoff/cfs_slice.toml -j 12 --record`` (about 20 minutes),
+with the former slice's pending rows in place::
+
+    SIGNOFF FAIL cfs_slice (not signed off): 24 passed; failed: electrical;
+    open: slack, clocks
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - This run
+   * - electrical
+     - every item passes; it failed only because nothing now fails under the
+       pending row of slice-wake-1's slew, which is taken out
+   * - slack
+     - setup -46.7 ps at SS (470 of 33,039 endpoints: 308 slot store
+       registers, 139 decoder registers, 9 SRAM pins from the fetch
+       requests, ``iss_pop_pin`` at -26.7 ps, the wake register); TT and FF
+       setup met. Hold -31.5 ps at SS, -43.3 ps at TT, -48.2 ps at FF (86 to
+       103 endpoints: the input pin registers ``wl_data_pin``,
+       ``rq_steps_pin`` and others, and two scan inputs), both modes
+   * - clocks
+     - port skew 71.4 ps at SS against 47.15 ps (6 of 368 port registers
+       over, the worst ``fill.group[2].engine.window[493]`` at 676.3 ps
+       against a mean of 604.8 ps); clock slew 150.1 ps at TT against 60 ps
+       at 59 of 16,018 clock pins
+   * - size, placement, structure, grid, design, bench, coverage, crossings,
+       equiv, rtl, parasitics, corners, lvs, macros, drc, exceptions,
+       constrained, sdc, routing, power, mutants, gatesim, ir
+     - pass: 71,346 cells, utilisation 61.4%, 703,431 um of wire, 38.5 mW
+       (31.3 mW of it in the SRAMs), static IR drop 0.22%
+
+The mutants check passed with three survivors of its draw that no test
+answers yet: 11 (``eoe_valid`` inverted at ``cfs_slice.v:257``), 23
+(``one_end_second[1]`` stuck at 0 in group 1, ``cfs_fill_group.v:216``) and
+109 (``check_load`` inverted as the load condition of ``check_block``,
+``cfs_slice_read.v:229``). Survivor 23 changes bit 1 of a block's end offset,
+which is 0 wherever a block can end (every block is 4 + 8W bits from bit 0 of
+its stream); this is reasoning, not a proof by the tool. The other two need
+tests: a line whose setup meets the first cycle of READABLE (11), and a
+point whose check waits for a block that its group decodes late (109).
+
+Not done: no ECO has run on this slice, and the top has not been built on
+its views.
