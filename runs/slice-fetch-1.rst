@@ -90,15 +90,26 @@ with the former slice's pending rows in place::
      - pass: 71,346 cells, utilisation 61.4%, 703,431 um of wire, 38.5 mW
        (31.3 mW of it in the SRAMs), static IR drop 0.22%
 
-The mutants check passed with three survivors of its draw that no test
-answers yet: 11 (``eoe_valid`` inverted at ``cfs_slice.v:257``), 23
-(``one_end_second[1]`` stuck at 0 in group 1, ``cfs_fill_group.v:216``) and
-109 (``check_load`` inverted as the load condition of ``check_block``,
-``cfs_slice_read.v:229``). Survivor 23 changes bit 1 of a block's end offset,
-which is 0 wherever a block can end (every block is 4 + 8W bits from bit 0 of
-its stream); this is reasoning, not a proof by the tool. The other two need
-tests: a line whose setup meets the first cycle of READABLE (11), and a
-point whose check waits for a block that its group decodes late (109).
+The mutants check passed (27 of 30 caught in the whole draw, 15 of 20 in
+the control draw) with eight survivors that no test answers yet
+(``build/signoff/cfs_slice/mutants/mutants.csv``):
+
+- 11: ``eoe_valid`` inverted (``cfs_slice.v:257``)
+- 23: ``one_end_second[1]`` stuck at 0 in group 1 (``cfs_fill_group.v:216``)
+- 25: bit 6 of a constant inverted in group 1's ``width_at_four`` look-up
+  (``cfs_fill_group.v:123``)
+- 96: group 1's row-issue match stuck at 0 (``cfs_fill_group.v:98``)
+- 98: the arbiter's ``busy`` stuck at 0 (``cfs_fill_arbiter.v:185``)
+- 100: the wake register's input stuck at 1 (``cfs_slice.v:163``)
+- 104: the ring station's ``copy`` stuck at 1 as the mirror's load
+  condition (``cfs_ring_station.v:86``)
+- 109: ``check_load`` inverted as the load condition of ``check_block``
+  (``cfs_slice_read.v:229``)
+
+Survivor 23 changes bit 1 of a block's end offset, which is 0 wherever a block
+can end (every block is 4 + 8W bits from bit 0 of its stream); that is
+reasoning, not a proof by the tool. The others need tests, or an argument
+that they change only power or idle behaviour, made and checked one by one.
 
 Not done: no ECO has run on this slice, and the top has not been built on
 its views.
