@@ -503,6 +503,39 @@ that the stage did not produce the figure.
      - slew split, clock fixes and delay, 123 hold buffers, 23 hold window
        buffers; incremental route stopped twice (DRT-1231); full signal
        route stalled at about 1,080 violations and was stopped; not routed
+   * - `bench-4`_
+     - top
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - window-fill bank order; the throughput run's bursty events start
+       narrow and fail on the former order; 2 of 10,000 narrow-first events
+       still lose a cycle
+   * - `top-cts-s39`_
+     - top
+     - tree stage (trial)
+     - 
+     - 
+     - -84.8 (request input)
+     - 
+     - 
+     - clock gates moved onto the register tree (``gate_tree.tcl``):
+       balanced within 16 ps, hold barely moved; an input path gets no
+       reconvergence credit; left off
+   * - `slice-fetch-1`_
+     - slice
+     - sign-off
+     - -46.7
+     - 
+     - -48.2
+     - 0
+     - 0
+     - 71,346 cells; whole sign-off run: 24 checks pass, slack and clocks
+       open (port skew 71.4 ps, clock slew 150.1 ps); pin register move
+       tried at global route and not kept
 .. _first-synthesis: first-synthesis.rst
 .. _encoder-place-1: encoder-place.rst
 .. _encoder-place-2: encoder-place.rst
@@ -554,3 +587,6 @@ that the stage did not produce the figure.
 .. _slice-wake-1: slice-wake-1.rst
 .. _top-grt-2: top-grt-2.rst
 .. _slice-eco-1: slice-eco-1.rst
+.. _bench-4: bench-4.rst
+.. _top-cts-s39: top-cts-s39.rst
+.. _slice-fetch-1: slice-fetch-1.rst
