@@ -79,6 +79,9 @@ module cfs_tb;
     // Random numbers, reporting
 
     int unsigned random_state;
+    // The bursty events draw from a state of their own, which no concurrent process touches, so
+    // that a seed gives the same events whatever else the bench draws before or alongside them.
+    int unsigned bursty_state;
     int errors;
     longint cycle;
     longint ring_cycle;
@@ -1549,6 +1552,15 @@ module cfs_tb;
         // with narrow_first, so that the decoders enter every wide run with the lead that they
         // built on narrow blocks.
         static function automatic void make_bursty_event(int slot, int run_length, bit narrow_first);
+            int unsigned bench_state;
+            bench_state = random_state;
+            random_state = bursty_state;
+            make_bursty_widths(slot, run_length, narrow_first);
+            bursty_state = random_state;
+            random_state = bench_state;
+        endfunction
+
+        static function automatic void make_bursty_widths(int slot, int run_length, bit narrow_first);
             int widths [4 * POSITIONS];
             int total;
             int pick;
@@ -1579,8 +1591,12 @@ module cfs_tb;
         // Read the five workload lines at start group 0 from bursty events, each event alone in
         // the store and with 63 credits held, and hold every line to the throughput targets.
         // One event per run length starts wide; then narrow_events events with runs of 8 start
-        // narrow (+narrow_events=N, default 8), where a group's fetch falls behind most often.
-        static task automatic run_bursty();
+        // narrow (+narrow_events=N, default narrow_default), where a group's fetch falls behind
+        // most often. With fresh = 0 the lowest rates and latencies go on from the previous call,
+        // and with report = 0 the call writes no figures.
+        static longint bursty_worst [3][3];
+        static int bursty_latency [3];
+        static task automatic run_bursty(int narrow_default = 8, bit fresh = 1'b1, bit report = 1'b1);
             int run_lengths [3];
             int first_line;
             int line;
@@ -1592,8 +1608,6 @@ module cfs_tb;
             bit narrow_first;
             longint span;
             longint rate;
-            longint worst [3][3];
-            int latency [3];
             int data_errors;
             int only;
 
@@ -1602,7 +1616,7 @@ module cfs_tb;
             if (!$value$plusargs("runs=%d", only))
                 only = 0;
             if (!$value$plusargs("narrow_events=%d", narrow_events))
-                narrow_events = 8;
+                narrow_events = narrow_default;
             reset_all();
 
             // Hold 63 credits, 47 of them beyond the consumer's own entries
@@ -1610,10 +1624,10 @@ module cfs_tb;
             manual_credits = consumer_extra;
             tick(consumer_extra + 4);
 
-            for (int k = 0; k < 3; k++) begin
-                worst[k][KIND_UNSTEERED] = 1024;
-                worst[k][KIND_STEERED] = 1024;
-                latency[k] = 0;
+            for (int k = 0; k < 3 && fresh; k++) begin
+                bursty_worst[k][KIND_UNSTEERED] = 1024;
+                bursty_worst[k][KIND_STEERED] = 1024;
+                bursty_latency[k] = 0;
             end
 
             events = 3 + narrow_events;
@@ -1660,24 +1674,24 @@ module cfs_tb;
                     if (line_kind[l] == KIND_STEERED && rate < STEERED_RATE)
                         fail($sformatf("event %0d, runs of %0d: steered line %0d at %0d points per 1,024 cycles, below %0d",
                                        e, run_length, l, rate, STEERED_RATE));
-                    if (line_kind[l] != KIND_OTHER && rate < worst[r][line_kind[l]])
-                        worst[r][line_kind[l]] = rate;
-                    if (line_kind[l] == KIND_UNSTEERED && line_max_latency[l] > latency[r])
-                        latency[r] = line_max_latency[l];
+                    if (line_kind[l] != KIND_OTHER && rate < bursty_worst[r][line_kind[l]])
+                        bursty_worst[r][line_kind[l]] = rate;
+                    if (line_kind[l] == KIND_UNSTEERED && line_max_latency[l] > bursty_latency[r])
+                        bursty_latency[r] = line_max_latency[l];
                 end
-                if (latency[r] > LATENCY_BOUND)
-                    fail($sformatf("event %0d, runs of %0d: unsteered latency %0d cycles", e, run_length, latency[r]));
+                if (bursty_latency[r] > LATENCY_BOUND)
+                    fail($sformatf("event %0d, runs of %0d: unsteered latency %0d cycles", e, run_length, bursty_latency[r]));
             end
             wait_streams_idle();
 
             phase("figures");
             check_lines(0, line_count - 1);
-            for (int k = 0; k < 3; k++) begin
+            for (int k = 0; k < 3 && report; k++) begin
                 if (only != 0 && only != run_lengths[k])
                     continue;
-                figure($sformatf("bursty%0d_unsteered_points_per_1024", run_lengths[k]), worst[k][KIND_UNSTEERED]);
-                figure($sformatf("bursty%0d_steered40_points_per_1024", run_lengths[k]), worst[k][KIND_STEERED]);
-                figure($sformatf("bursty%0d_latency_cycles", run_lengths[k]), latency[k]);
+                figure($sformatf("bursty%0d_unsteered_points_per_1024", run_lengths[k]), bursty_worst[k][KIND_UNSTEERED]);
+                figure($sformatf("bursty%0d_steered40_points_per_1024", run_lengths[k]), bursty_worst[k][KIND_STEERED]);
+                figure($sformatf("bursty%0d_latency_cycles", run_lengths[k]), bursty_latency[k]);
             end
             $display("stall cycles inside unsteered lines: %0d with no credit held, %0d with a credit held",
                      stalls_without_credit[KIND_UNSTEERED], stalls_with_credit[KIND_UNSTEERED]);
@@ -1694,16 +1708,22 @@ module cfs_tb;
         // ------------------------------------------------------------------
         // Run: both throughput stress runs, one after the other
 
-        // The bursty events take their data from a seed of their own (+bursty_seed=N, default 37),
-        // with which the narrow-first events hold a case that the former rotating bank order
-        // failed (runs/bench-4.rst).
+        // The bursty events take their data from two seeds of their own, 50 (+bursty_seed=N) and
+        // 47 (+bursty_seed2=N), eight narrow-first events each. Event 5 of seed 50 fails the former
+        // rotating bank order, and event 5 of seed 47 puts one slice two cycles behind in an
+        // unsteered line, which a request queue of nine entries turned into a stall
+        // (runs/bench-5.rst). The figures cover both seeds.
         static task automatic run_throughput();
             int bursty_seed;
             run_queue_margin();
             if (!$value$plusargs("bursty_seed=%d", bursty_seed))
-                bursty_seed = 37;
-            random_state = 32'h9e37_79b9 ^ (bursty_seed * 32'h85eb_ca6b);
-            run_bursty();
+                bursty_seed = 50;
+            bursty_state = 32'h9e37_79b9 ^ (bursty_seed * 32'h85eb_ca6b);
+            run_bursty(8, 1'b1, 1'b0);
+            if (!$value$plusargs("bursty_seed2=%d", bursty_seed))
+                bursty_seed = 47;
+            bursty_state = 32'h9e37_79b9 ^ (bursty_seed * 32'h85eb_ca6b);
+            run_bursty(8, 1'b0, 1'b1);
             run_paired_decode();
         endtask
 
@@ -2717,6 +2737,7 @@ module cfs_tb;
         random_state = 32'h9e37_79b9 ^ (seed * 32'h85eb_ca6b);
         if (random_state == 0)
             random_state = 1;
+        bursty_state = random_state;
         $display("run %s, seed %0d", test_name, seed);
         steps::run_test();
         finish_run();

@@ -41,8 +41,10 @@ module cfs_slice_read (
     genvar t;
 
     // Pipeline control: request queue, index stage, check stage
-    // Nine entries: the top counts a freed entry one cycle late, so eight requests are in flight
-    localparam DEPTH = 9;
+    // Eleven entries: eight requests are in flight, because the top counts a freed entry one
+    // cycle late, and three more cover a slice that falls three cycles behind in a line on bank
+    // conflicts.
+    localparam DEPTH = 11;
 
     reg  [3:0]       queue_count;
     reg  [DEPTH-1:0] queue_write;

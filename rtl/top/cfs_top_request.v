@@ -162,7 +162,7 @@ module cfs_top_request (
     // Register the slices' entry releases and setup reports
     // The far slices' pins are up to 800 um from the request logic at the north-east corner,
     // so a release or a setup report is counted one cycle after it arrives. The slice's request
-    // queue holds nine entries to cover the cycle that this adds to the room loop.
+    // queue holds eleven entries, eight for the room loop and three of margin.
     always @(posedge clk) begin
         if (reset) begin
             freed <= 4'd0;
@@ -187,7 +187,7 @@ module cfs_top_request (
 
             always @(posedge clk) begin
                 if (reset) begin
-                    room[k] <= 4'd9;
+                    room[k] <= 4'd11;
                 end else begin
                     room[k] <= room_next[k];
                 end
