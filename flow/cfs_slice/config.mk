@@ -26,16 +26,17 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DF
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(FLOW_COMMON)/synth.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 943
-# Enables of 32 registers or more get inferred clock gates (ICGx1, test pin on scan_en), the rest
+# Enables of 16 registers or more get inferred clock gates (ICGx1, test pin on scan_en), the rest
 # stay load muxes. With every enable a load mux the slice synthesized to 99,542 cells without
 # buffers and ties, against the size bar of 72,000 (1.5 times the planned 48,000). Synthesis trials
 # on the same RTL (cells without buffers and ties, inferred gates; runs/synth-gates-1.rst): minimum
 # 4 flops 69,276 (175), 8: 69,465 (159), 16: 69,761 (151), 32: 69,482 (139), 64: 69,932 (138),
-# 128: 93,143 (18). The
+# 128: 93,143 (18). With the request queue at eleven entries the synthesized slice read 72,118 at
+# 32 (153 gates), over the bar, against 71,133 at 16 (165 gates) and 72,943 at 8 (173 gates). The
 # first gated encoder (runs/encoder-cts-1.rst) met a tree builder that balanced free branches
 # against gated ones with delay chains; the flow's gate balance (gate_balance.tcl) now lines each
 # gated branch up with the free tree's port registers, as it does for the RTL's own gates.
-export CLOCK_GATE_MIN_FLOPS = 32
+export CLOCK_GATE_MIN_FLOPS = 16
 
 # Floorplan
 export CELL_UTILIZATION = 48
@@ -54,7 +55,11 @@ export MAX_ROUTING_LAYER = M6
 
 # Placement
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+# Input pin registers that global placement left over 30 um from their pins go back to them
+# (pin_register_pull.tcl; iss_pop's stood 160 um away in slice-fetch-1, review row S41), then the
+# scan chains are stitched by location.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/post_global_place.tcl
+export PIN_REGISTER_PULL_UM = 30
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/place_repair.tcl
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
@@ -90,8 +95,18 @@ export SRAM_CLOCK_ALIGN = 1
 # about 217 um away: it missed input setup by 37 ps after the tree with over 30 ps left on its
 # path to the gate, so it is clocked up to 35 ps after the mean, inside the port skew bar
 # (late_capture.tcl; -42 to -13 ps in a trial on the built tree).
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/late_capture.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/pre_global_route.tcl
 export LATE_CAPTURE_REGISTERS = wake$$_DFF_P_
 export LATE_CAPTURE_PS = 35
+# Clock nets on M4 to M6, the layers on which the tree is estimated (review row S42,
+# pre_global_route.tcl): slice-fetch-1 routed 53% of its clock wire on M2 and M3.
+export CLOCK_ROUTING_LAYERS = M4-M6
+# After the stage's repairs (post_global_route.tcl): far clock buffers back to their registers,
+# port registers over 30 ps from the mean moved in the tree, and hold repaired again with the
+# budgets counted from the register nearest the mean on the global route's parasitics.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/post_global_route.tcl
+export GRT_CLOCK_RECENTRE_UM = 30
+export GRT_PORT_SKEW_PS = 30
+export GRT_HOLD_AGAIN = 1
 
 include $(FLOW_COMMON)/partition_backend.mk
