@@ -2045,6 +2045,27 @@ module cfs_tb;
                 check_status($sformatf("spread 17 everywhere, channel %0d ahead", ahead));
             end
 
+            // Each channel of a group in turn runs 16 ahead of the others, then every channel takes
+            // steps of 3, so that the decoders fall behind while the leading channel crosses into
+            // positions that the others have not reached.
+            for (int ahead = 0; ahead < 4; ahead++) begin
+                phase($sformatf("steps of 3 with channel %0d of every group 16 ahead", ahead));
+                step_table = new[140];
+                for (int n = 0; n < 140; n++) begin
+                    step_table[n] = new[CHANNELS];
+                    for (int c = 0; c < CHANNELS; c++)
+                        if (n == 0)
+                            step_table[n][c] = 0;
+                        else if (n <= 8)
+                            step_table[n][c] = (c % 4 == ahead) ? 3 : 1;
+                        else
+                            step_table[n][c] = 3;
+                end
+                line = queue_step_line(1, 140, 1'b0, 0, CHANNELS, step_table);
+                wait_drained();
+            end
+            check_status("leading channel");
+
             phase("channel 0 held while the others run");
             step_table = new[200];
             for (int n = 0; n < 200; n++) begin
