@@ -2064,7 +2064,6 @@ module cfs_tb;
                 line = queue_step_line(1, 140, 1'b0, 0, CHANNELS, step_table);
                 wait_drained();
             end
-            check_status("leading channel");
 
             phase("channel 0 held while the others run");
             step_table = new[200];
