@@ -636,9 +636,9 @@ slots of the built design.
        ``req_ready`` for a cycle inside an unsteered line while a credit is
        held (the queue margin run failed at seeds 2 and 4).
      - serious
-     - The slice's request queue holds nine entries and the top counts nine,
-       so the register stays (review row S9) and one entry of margin is
-       back.
+     - The slice's request queue held nine entries and the top counted nine,
+       so the register stays (review row S9) and one entry of margin was
+       back; S40 takes the queue to eleven.
      - ``throughput`` (its queue margin part, 24 events at each seed; seeds 1
        to 24 pass).
    * - S31
@@ -786,10 +786,16 @@ slots of the built design.
        line.
      - serious
      - The bank arbiter serves the groups in order of window fill, emptiest
-       first, from a registered order. The throughput run's bursty events
-       start narrow and fail on the former order. Open: 2 of 10,000
-       narrow-first events still lose a cycle (``make bursty-campaign``).
-     - runs/bench-4.rst.
+       first, from a registered order, which left a slice two cycles behind
+       in about one narrow-first event in 3,000. The request queue holds
+       eleven entries, three over the eight requests in flight, so a slice
+       may fall three cycles behind in a line. Over 100,000 narrow-first
+       events no unsteered line lost a cycle; one event read a latency of 15
+       cycles (``make bursty-campaign``), a miss of the bench's bound of 14
+       on bursty data, where the specification's bound does not apply.
+     - ``throughput`` (its bursty part, seeds 50 and 47: fails on the
+       rotating order and on nine entries), runs/bench-4.rst,
+       runs/bench-5.rst.
    * - S41
      - Placement pulls an input's pin register towards its loads: in
        slice-fetch-1 ``iss_pop``'s pin register stood 160 um from its pin at

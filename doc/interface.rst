@@ -627,8 +627,8 @@ end-of-event word once the event's last position has passed.
      - 
      - Scan, as for the encoder.
 
-The slice's request queue holds 9 entries. The top counts its free entries:
-9 after reset, one fewer for each entry sent, one more for each ``rq_free``.
+The slice's request queue holds 11 entries. The top counts its free entries:
+11 after reset, one fewer for each entry sent, one more for each ``rq_free``.
 The top counts ``rd_ready`` pulses for each slice, and sends ``iss_pop`` to all
 four slices in the same cycle once each has at least one. ``ga_valid`` follows
 ``iss_pop`` by a fixed number of cycles. The output queue holds 8 points, and a

@@ -58,8 +58,9 @@ The sign-off size check keeps its locked figures: 18,000 cells for the top,
 40,000 for the encoder and 48,000 for the slice, and a synthesized level may
 reach 1.5 times that (27,000, 60,000 and 72,000). At the first synthesis the
 slice was over its bar by 12,314 cells. With clock gates inferred for every
-enable of 32 flops or more, the slice synthesizes to 71,346 cells without
-buffers and ties (runs/slice-fetch-1.rst) and the encoder to 48,749.
+enable of 16 flops or more, the slice synthesizes to 71,124 cells without
+buffers and ties (runs/bench-5.rst), and with gates from 32 flops the encoder
+synthesizes to 48,749.
 
 The slice parameter ``DECODERS`` (block decoders per slice) is 5 and may be
 set from 4 to 8. Five is the smallest setting that holds the throughput
@@ -146,8 +147,9 @@ station and the logic that wakes the root gate run on the free clock. The
 gather registers of the top are gated by their valid. This lets an idle slice
 or encoder stop its clock near the root.
 
-Synthesis infers a clock gate for every other register enable of 32 flops or
-more, with its test pin on ``scan_en``, and smaller enables stay load muxes.
+Synthesis infers a clock gate for every other register enable of 16 flops or
+more in the slice and 32 in the encoder, with its test pin on ``scan_en``, and
+smaller enables stay load muxes.
 The tree builder puts clock gates on a tree of their own, so after the tree
 each gated branch is lined up with the free tree's port registers (see below).
 
@@ -266,10 +268,17 @@ register at edge 3 and frees its entry at the copy, which loads the ``rq_free``
 pin register at edge 6. The top registers the pulse at edge 7, 800 um from the
 far slices, counts it into its room and can raise ``req_ready`` for cycle 8.
 Eight requests are therefore in flight at one point a cycle, and the queue
-holds 9, which leaves one entry of margin. The margin absorbs a point that
-waits one cycle for decoded samples in one slice, which would otherwise drop
-``req_ready`` for a cycle. The ``queue_margin`` run reads three unsteered lines
-from each of 24 events and fails on any such cycle.
+holds 11, which leaves three entries of margin. A slice that waits a cycle for
+decoded samples stays a cycle behind for the rest of the line, since it copies
+at most one point a cycle, so the margin is the number of such cycles that one
+slice can lose in a line before ``req_ready`` drops. On bursty data whose
+wide runs start after narrow ones, a group that loses its bank grants on a
+wide run cannot catch up inside it (see Throughput). With nine entries a slice
+lost two cycles in a line in about one such event in 3,000, and over 100,000
+such events with eleven entries none lost four and one lost three
+(runs/bench-5.rst). The ``queue_margin`` run reads three unsteered lines from
+each of 24 events and fails on any cycle in which ``req_ready`` is low while a
+credit is held, as does the throughput run's bursty part.
 
 **Output queue.** A point enters the queue at the copy (edge 6) and leaves at
 the read into the gather pin register (edge 10), after the top has registered
@@ -398,10 +407,11 @@ fetched or asked for from the cursor word on), emptiest first, ties in
 rotating order, from an order registered in the cycle before. The decoders'
 lead is capped by the slot limit and the window by eight words, so a group that
 loses several cycles of grants on a wide run cannot catch up inside it, and
-the slice stays behind for the rest of the line; with the order in rotation
-that happened in about one event in 200 of the bursty events below that start
-narrow, and with the fill order in 2 of 10,000 (runs/bench-4.rst, review row
-S40). That remainder is an open miss of the unsteered target.
+the slice stays behind for the rest of the line. The request queue's margin of
+three entries (see Depths) covers a slice that falls up to three cycles behind.
+Over 100,000 of the bursty events below that start narrow, no unsteered line
+lost a cycle, and one event read an unsteered latency of 15 cycles, a slice
+three cycles behind after bank conflicts (runs/bench-5.rst, review row S40).
 
 Two runs measure throughput. The workload run (``+test=workload``) reads five
 lines from each of two noise events while the next event fills. The throughput
@@ -411,7 +421,8 @@ the five workload lines at start group 0 from bursty events, in which every
 channel's block positions alternate between wide blocks (W = 12 to 14) and
 narrow ones (W = 0 to 2), with every group's stream at most a sum of W of
 1,900: three events that start wide, with runs of 2, 4 and 8 positions, then
-eight events with runs of 8 that start narrow, from a seed of their own (37).
+eight events with runs of 8 that start narrow, all from a seed of their own
+(50), and then the same from a second seed (47).
 The figures below are from the bench check of the current RTL, in which every
 output point matched the reference model.
 
@@ -453,22 +464,22 @@ output point matched the reference model.
    * - ``FIGURE burstyN_steered40_points_per_1024``
      - The lowest steered line of the same events.
      - at least 960
-     - 1,024 (N = 2, 4), 1,020 (N = 8)
+     - 1,024
    * - ``FIGURE burstyN_latency_cycles``
      - The largest unsteered latency of the same event.
      - at most 14
-     - 12
+     - 12 (N = 2), 13 (N = 4), 14 (N = 8)
 
 Both runs have no stall cycle inside a line. Over seeds 1 to 24 the workload
 gives 1,024, 1,024 and 12 cycles at every seed, and the throughput run passes
-at every seed. The bursty run alone (``+test=bursty``, three wide-first and
-eight narrow-first events a seed) passes at seeds 1 to 100, with every
-steered line at 1,016 or more and the unsteered latency at most 13 cycles;
-the longer campaigns of narrow-first events are in runs/bench-4.rst.
+at every seed with the figures above. The bursty run alone (``+test=bursty``,
+three wide-first and eight narrow-first events a seed) passes at seeds 1 to
+100 with every line at 1,024 and the unsteered latency at most 14 cycles; the
+longer campaigns of narrow-first events are in runs/bench-5.rst.
 
 The table gives the bursty run at seeds 1 to 100 and a Yosys synthesis of the
 slice through its flow (cells without buffers and ties as the sign-off size
-check counts them, clock gates inferred for enables of 32 flops or more) for
+check counts them, clock gates inferred for enables of 16 flops or more) for
 each ``DECODERS`` setting, on the current RTL. The workload run gives 1,024,
 1,024 and 12 cycles at every setting.
 
@@ -480,27 +491,28 @@ each ``DECODERS`` setting, on the current RTL. The workload run gives 1,024,
      - Bursty run
      - Slice cells
    * - 4
-     - fails at 18 of 100 seeds, down to 1,008 unsteered and 1,000 steered;
-       the throughput run fails (paired decode 721, below 800)
-     - 68,631
+     - fails at 8 of 100 seeds, down to 1,016 unsteered and a latency of 16
+       cycles; the throughput run fails (steps of 3 on narrow blocks at 731,
+       below 800)
+     - 68,512
    * - 5
-     - passes at 100 of 100 seeds, steered at least 1,016
-     - 71,346
+     - passes at 100 of 100 seeds, every line at 1,024
+     - 71,124
    * - 6
-     - passes at 100 of 100 seeds, steered at least 1,016
-     - 74,189
+     - passes at 100 of 100 seeds, every line at 1,024
+     - 74,451
    * - 7
-     - passes at 100 of 100 seeds, steered at least 1,016
-     - 75,041
+     - passes at 100 of 100 seeds, every line at 1,024
+     - 75,528
    * - 8
-     - passes at 100 of 100 seeds, steered at least 1,016
-     - 81,193
+     - passes at 100 of 100 seeds, every line at 1,024
+     - 80,311
 
 Four decoders miss the unsteered target on bursty data, and six or more are
-over the slice's bar of 72,000 cells, so ``DECODERS`` is 5. In the remainder
-above a group waits for window words, not for a decoder (traced at seed 2,
-event 196, runs/bench-4.rst), so more decoders are not expected to act on it;
-no campaign has been run at other settings.
+over the slice's bar of 72,000 cells, so ``DECODERS`` is 5. A slice that falls
+behind on bursty data waits for window words, not for a decoder (traced at
+seed 2, event 196, runs/bench-4.rst), so more decoders are not expected to
+change the campaigns of runs/bench-5.rst, which ran at 5 only.
 
 Workload geometry
 ~~~~~~~~~~~~~~~~~

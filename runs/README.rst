@@ -536,6 +536,17 @@ that the stage did not produce the figure.
      - 71,346 cells; whole sign-off run: 24 checks pass, slack and clocks
        open (port skew 71.4 ps, clock slew 150.1 ps); pin register move
        tried at global route and not kept
+   * - `bench-5`_
+     - top
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - request queue of eleven entries; bursty events from their own
+       state, seeds 50 and 47 fail the two former RTLs; 100,000
+       narrow-first events lose no cycle, one reads a latency of 15
 .. _first-synthesis: first-synthesis.rst
 .. _encoder-place-1: encoder-place.rst
 .. _encoder-place-2: encoder-place.rst
@@ -590,3 +601,4 @@ that the stage did not produce the figure.
 .. _bench-4: bench-4.rst
 .. _top-cts-s39: top-cts-s39.rst
 .. _slice-fetch-1: slice-fetch-1.rst
+.. _bench-5: bench-5.rst
