@@ -803,11 +803,30 @@ slots of the built design.
        global route's parasitics (-22.8 ps in slice-wake-1, at 152 um), while
        the register's own paths had about 178 ps of slack.
      - serious
-     - Open. ``pin_register_move.tcl`` (``make -f flow/Makefile.partitions
+     - ``pin_register_move.tcl`` (``make -f flow/Makefile.partitions
        pin-move-slice``) moved the register and its D-pin gate beside the pin
        on the global route's database, but its full global route of the
        repaired design needed 43 extra iterations and read -420.9 ps of setup
-       and -156.6 ps of hold at window registers, so the slice was routed
-       from the unmoved database. Next: pin registers held at their pins
-       from placement on.
-     - runs/slice-fetch-1.rst.
+       and -156.6 ps of hold at window registers, so it was not kept. The
+       flow now moves every input pin register that global placement left
+       over 30 um from its pin back beside it, ahead of the placement repair
+       (``pin_register_pull.tcl``): in slice-queue-1 ``iss_pop_pin`` from
+       169.9 um, ``rq_valid_pin`` from 78.7 um and ``wl_valid_pin`` from
+       100.3 um.
+     - runs/slice-fetch-1.rst, runs/slice-queue-1.rst.
+   * - S42
+     - The slice's clock tree is estimated on M5, but slice-fetch-1's router
+       put 30.6 of its 58.1 mm of clock wire on M2 and M3, whose resistance is
+       1.9 to 2.4 times that of M5. Once routed, the register that the flow's
+       input budgets counted from (chosen near the mean at the tree stage) was
+       clocked 52 ps after sign-off's reference register at FF, so the flow's
+       hold repair met its margin while sign-off read -48.2 ps at the input
+       pin registers and at two scan chain heads (window registers); a
+       window register among the port registers came 71 ps after their mean
+       (port skew), and a leaf net reached 150 ps of clock slew.
+     - serious
+     - Clock nets are routed on M4 to M6 (``pre_global_route.tcl``), and after
+       the global route's repairs the far clock buffers move to their
+       registers, far port registers move in the tree and the constraints are
+       read again for a second hold repair (``post_global_route.tcl``).
+     - runs/slice-fetch-1.rst, runs/slice-queue-1.rst.

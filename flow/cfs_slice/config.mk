@@ -101,12 +101,12 @@ export LATE_CAPTURE_PS = 35
 # Clock nets on M4 to M6, the layers on which the tree is estimated (review row S42,
 # pre_global_route.tcl): slice-fetch-1 routed 53% of its clock wire on M2 and M3.
 export CLOCK_ROUTING_LAYERS = M4-M6
-# After the stage's repairs (post_global_route.tcl): far clock buffers back to their registers,
-# port registers over 30 ps from the mean moved in the tree, and hold repaired again with the
-# budgets counted from the register nearest the mean on the global route's parasitics.
+# After the stage's repairs (post_global_route.tcl), hold is repaired again with the budgets
+# counted from the register nearest the mean on the global route's parasitics. In slice-queue-1
+# that register moved the input budgets by about 65 ps (hold -94.7 ps against +9.8 ps before).
+# The hook's clock repairs (GRT_CLOCK_RECENTRE_UM, GRT_PORT_SKEW_PS) are left off: run ahead of
+# the hold repair they stopped it (EST-0104), and alone they took hold from +9.8 to -19.8 ps.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/post_global_route.tcl
-export GRT_CLOCK_RECENTRE_UM = 30
-export GRT_PORT_SKEW_PS = 30
 export GRT_HOLD_AGAIN = 1
 
 include $(FLOW_COMMON)/partition_backend.mk

@@ -21,18 +21,22 @@ proc grt_report {label} {
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
-set grt_changed 0
+# Repairs that move cells run inside an incremental route, which routes their nets again; the
+# resizer keeps its own nets routed, and its moves are legalized and routed afterwards, as the
+# stage itself does (repair_timing inside an incremental route stops with EST-0104).
 if {[env_var_exists_and_non_empty GRT_CLOCK_RECENTRE_UM] || [env_var_exists_and_non_empty GRT_PORT_SKEW_PS] || \
     [env_var_equals GRT_HOLD_AGAIN 1]} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -global_routing
   grt_report before
-  global_route -start_incremental
+
+  # Move far clock buffers and port registers
   if {[env_var_exists_and_non_empty GRT_CLOCK_RECENTRE_UM] || [env_var_exists_and_non_empty GRT_PORT_SKEW_PS]} {
     if {[info commands ::clock_arrival::latencies] eq ""} {
       source /opt/signoff/sdc.tcl
     }
     source $::env(FLOW_COMMON)/clock_fix.tcl
+    global_route -start_incremental
     if {[env_var_exists_and_non_empty GRT_CLOCK_RECENTRE_UM]} {
       clock_fix::recentre $::env(GRT_CLOCK_RECENTRE_UM)
     }
@@ -44,20 +48,27 @@ if {[env_var_exists_and_non_empty GRT_CLOCK_RECENTRE_UM] || [env_var_exists_and_
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock_fix.rpt
     estimate_parasitics -global_routing
     grt_report "after the clock repairs"
-    global_route -start_incremental
   }
+
+  # Read the budgets again and repair hold
   if {[env_var_equals GRT_HOLD_AGAIN 1]} {
     set ::clock_tree_built 1
     read_sdc $::env(PARTITION_SDC)
     set_propagated_clock [all_clocks]
     estimate_parasitics -global_routing
     grt_report "with the constraints read again"
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    # After the clock repairs' incremental route, repair_timing stopped with EST-0104 in
+    # slice-queue-1, and a repair on placement parasitics then crashed the incremental route's
+    # legalization (its new nets had no routes). A stop here leaves hold as it is, and says so.
+    if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose} message]} {
+      puts "Global route hook: hold NOT repaired again, repair_timing stopped ($message)"
+    }
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hook.rpt
+    estimate_parasitics -global_routing
   }
-  detailed_placement
   check_placement -verbose
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hook.rpt
-  estimate_parasitics -global_routing
   grt_report after
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
