@@ -73,3 +73,45 @@ hold buffers it needs), for instance by a scripted step as
 latency at the top (the top's registers wait about 560 ps in the register
 tree's delay chain for the partitions' insertion delay). ``GATE_REGISTER_TREE``
 is left off.
+
+Delay chains on the input paths
+-------------------------------
+
+Why the flow's hold repair leaves these paths: with ``set_debug_level RSZ
+repair_hold 2`` on top-grt-2's tree stage database, its first pass reads
+``hold slack -97.315 setup slack -0.849`` for ``req_data[134]``. The repair
+inserts at the driver and weighs the driver pin's worst setup slack, which
+through the input buffer's other loads is -0.8 ps, so it inserts nothing,
+although the register itself keeps +190.3 ps.
+
+A probe on the same database (placement parasitics, both corners loaded) put
+chains of 1 to 8 BUFx2 (RVT) ahead of each register pin under the 10 ps hold
+margin with ``hold_window.tcl``, keeping 10 ps of setup. Each buffer cost
+about 28 ps of setup at SS and gave about 11 ps of hold at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``u_request.request[134]/D``
+     - Setup (SS)
+     - Hold (worst corner)
+   * - no chain
+     - +190.3 ps
+     - -97.3 ps
+   * - 4 buffers
+     - +80.2 ps
+     - -31.2 ps
+   * - 6 buffers
+     - +24.3 ps
+     - -8 ps
+   * - 7 buffers
+     - -3.6 ps
+     - not reached
+
+No chain met both margins at ``request[134]``, and 366 of the 432 pins under
+the margin (the encoder's ``smp_data`` pins among them, with 24 to 75 ps of
+setup and -14 to -31 ps of hold) kept no buffer. Delay on the input paths
+therefore cannot close them alone. The request registers' own clock, about
+170 ps after the budgets' reference register at SS on top-grt-2's global
+route, is the larger part, and moving it trades setup against hold one for
+one. This probe is not part of the flow.
