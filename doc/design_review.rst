@@ -825,8 +825,11 @@ slots of the built design.
        window register among the port registers came 71 ps after their mean
        (port skew), and a leaf net reached 150 ps of clock slew.
      - serious
-     - Clock nets are routed on M4 to M6 (``pre_global_route.tcl``), and after
-       the global route's repairs the far clock buffers move to their
-       registers, far port registers move in the tree and the constraints are
-       read again for a second hold repair (``post_global_route.tcl``).
+     - Open in part. After the global route's repairs the constraints are
+       read again for a second hold repair (``post_global_route.tcl``); in
+       slice-queue-1 the budgets moved by about 65 ps there. The clock layer
+       setting (``pre_global_route.tcl``, M4 to M6) did not take hold: the
+       routed slice-queue-1 still has 31.3 of 60.0 mm of clock wire on M2 and
+       M3, not traced. The hook's clock repairs are off (they stopped the
+       hold repair).
      - runs/slice-fetch-1.rst, runs/slice-queue-1.rst.

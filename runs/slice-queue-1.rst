@@ -49,7 +49,27 @@ Stages
        route's legalization (signal 11 in ``GlobalRouter::addDirtyNet``). No
        database was written
    * - Global route, third
-     - (see below)
+     - 40 minutes at 10 threads, no overflow (870,144 um). After the stage's
+       repairs setup -112.9 ps at ``wake`` and hold +9.8 ps, both on the
+       budgets of the tree stage's reference register; with the constraints
+       read again (``post_global_route.tcl``, the clock repairs off) setup
+       read -32.0 ps (TNS -341 ps) and hold -56.4 ps at the input pin
+       registers, and the second hold repair (213 buffers) left setup -35.3
+       ps (TNS -493.6 ps) and hold +11.6 ps
+
+Detailed route: 71 minutes at 12 threads, 35.4 GB; 41,574 violations after the
+first pass, then 6,594, 5,162, 231, 2 and 0. The finished slice has its GDS.
+
+.. image:: ../doc/images/slice_queue1.png
+   :width: 360
+   :alt: Routed slice, M2 to M7
+
+The routed slice (M2 to M7 shown, ``scripts/layout_image.py`` on its GDS).
+
+The clock layer setting did not take hold in the routed result: the clock nets
+still carry 31.3 of their 60.0 mm on M2 and M3 (M2 11.8, M3 19.5, M4 13.5, M5
+12.3, M6 2.8 mm), about as in slice-fetch-1, although the global route stage
+printed ``Clock nets routed on M4-M6``. Not traced.
 
 The tree stage is worse than slice-fetch-1's (-45.9 ps at the wake register):
 the twelve clock gates added by the lower gate threshold take their enables

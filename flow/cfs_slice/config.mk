@@ -99,7 +99,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/pre_global_route.tcl
 export LATE_CAPTURE_REGISTERS = wake$$_DFF_P_
 export LATE_CAPTURE_PS = 35
 # Clock nets on M4 to M6, the layers on which the tree is estimated (review row S42,
-# pre_global_route.tcl): slice-fetch-1 routed 53% of its clock wire on M2 and M3.
+# pre_global_route.tcl): slice-fetch-1 routed 53% of its clock wire on M2 and M3. The routed
+# slice-queue-1 still had 52% there with this setting, which is not traced yet.
 export CLOCK_ROUTING_LAYERS = M4-M6
 # After the stage's repairs (post_global_route.tcl), hold is repaired again with the budgets
 # counted from the register nearest the mean on the global route's parasitics. In slice-queue-1
