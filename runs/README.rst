@@ -547,6 +547,17 @@ that the stage did not produce the figure.
      - request queue of eleven entries; bursty events from their own
        state, seeds 50 and 47 fail the two former RTLs; 100,000
        narrow-first events lose no cycle, one reads a latency of 15
+   * - `slice-queue-1`_
+     - slice
+     - sign-off
+     - -51.5
+     - -475.7
+     - -0.06
+     - 0
+     - 0
+     - 71,124 cells; whole sign-off run: 25 checks pass, slack (write link
+       to the bank SRAMs) and clock slew (63.6 ps) open; port skew and
+       input hold met
 .. _first-synthesis: first-synthesis.rst
 .. _encoder-place-1: encoder-place.rst
 .. _encoder-place-2: encoder-place.rst
@@ -602,3 +613,4 @@ that the stage did not produce the figure.
 .. _top-cts-s39: top-cts-s39.rst
 .. _slice-fetch-1: slice-fetch-1.rst
 .. _bench-5: bench-5.rst
+.. _slice-queue-1: slice-queue-1.rst

@@ -36,11 +36,11 @@ cfs_encoder,wire_length_um,363228
 cfs_slice,bench_bursty2_latency_cycles,12
 cfs_slice,bench_bursty2_steered40_points_per_1024,1024
 cfs_slice,bench_bursty2_unsteered_points_per_1024,1024
-cfs_slice,bench_bursty4_latency_cycles,12
+cfs_slice,bench_bursty4_latency_cycles,13
 cfs_slice,bench_bursty4_steered40_points_per_1024,1024
 cfs_slice,bench_bursty4_unsteered_points_per_1024,1024
-cfs_slice,bench_bursty8_latency_cycles,12
-cfs_slice,bench_bursty8_steered40_points_per_1024,1020
+cfs_slice,bench_bursty8_latency_cycles,14
+cfs_slice,bench_bursty8_steered40_points_per_1024,1024
 cfs_slice,bench_bursty8_unsteered_points_per_1024,1024
 cfs_slice,bench_cycles,8807
 cfs_slice,bench_idle_end_ns,2542
@@ -51,22 +51,22 @@ cfs_slice,bench_line_setup_group0_cycles,31
 cfs_slice,bench_load_end_ns,8305
 cfs_slice,bench_load_start_ns,2542
 cfs_slice,bench_max_group_spread,10
-cfs_slice,bench_paired_points_per_1024,885
+cfs_slice,bench_paired_points_per_1024,895
 cfs_slice,bench_steered40_points_per_1024,1024
 cfs_slice,bench_unsteered_points_per_1024,1024
-cfs_slice,cell_area_um2,13632.5
-cfs_slice,core_area_um2,34086.8
-cfs_slice,die_area_um2,34889
-cfs_slice,excepted_endpoints,32634
+cfs_slice,cell_area_um2,13650.5
+cfs_slice,core_area_um2,34076.8
+cfs_slice,die_area_um2,34878.9
+cfs_slice,excepted_endpoints,32834
 cfs_slice,exceptions,9
-cfs_slice,hold_slack_ns,-0.04822
+cfs_slice,hold_slack_ns,-5.7e-05
 cfs_slice,max_delays_ns,10.943
 cfs_slice,period_ns,0.943
-cfs_slice,power_mw,38.4859
-cfs_slice,setup_slack_ns,-0.046737
-cfs_slice,synth_cells,77912
-cfs_slice,timed_endpoints,82745
-cfs_slice,wire_length_um,703431
+cfs_slice,power_mw,38.6436
+cfs_slice,setup_slack_ns,-0.051511
+cfs_slice,synth_cells,77684
+cfs_slice,timed_endpoints,83207
+cfs_slice,wire_length_um,698329
 cfs_top,bench_cycles,8818
 cfs_top,bench_idle_end_ns,2542
 cfs_top,bench_idle_start_ns,342

@@ -121,3 +121,57 @@ unmutated RTL over 26 runs.
      - Not answered. The ring station copies the core value on every ring
        cycle without the handshake, a crossing fault that untimed
        simulation cannot see; port traces matched in all 26 runs.
+
+Sign-off
+--------
+
+``signoff run signoff/cfs_slice.toml -j 14 --record`` (about 20 minutes),
+with slice-fetch-1's pending rows in place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Check
+     - slice-fetch-1
+     - slice-queue-1
+   * - setup (SS)
+     - -46.7 ps, 470 endpoints (slot stores, decoders)
+     - -51.5 ps, 80 endpoints, 475.7 ps in all (write link to the bank
+       SRAMs); output setup -14.0 ps at ``rq_free`` (2 endpoints)
+   * - hold
+     - -31.5 ps SS, -43.3 ps TT, -48.2 ps FF (86 to 103 endpoints)
+     - met at SS and TT; -0.06 ps at FF (``scan_in[2]`` to a slot store's
+       SI, 1 endpoint) in both modes
+   * - port skew
+     - 71.4 ps (bar 47.15 ps), 6 of 368 over
+     - passes
+   * - clock slew (TT)
+     - 150.1 ps at 59 pins
+     - 63.6 ps at 14 of 16,102 pins (limit 60),
+       ``fill.group[0].engine.window[62]``
+   * - electrical
+     - pass
+     - pass
+   * - the other checks
+     - pass
+     - pass (size, placement, structure, grid, design, bench, coverage,
+       crossings, equiv, rtl, macros, parasitics, corners, lvs, power, ir,
+       gatesim, routing, drc, exceptions, constrained, sdc)
+
+The input pin registers' hold, -48.2 ps in slice-fetch-1, is met: the
+second hold repair on budgets read again at the global route stage (S42) did
+what the flow's first repair could not. The worst setup path now runs from
+``wl_data_pin[1]`` through eleven hold buffers (about 0.5 ns) to
+``fill.bank[4].storage.sram.memory/wd_in[1]``: the bank SRAM is clocked about
+480 ps after the write link's pin registers (the bank gate and four gate-feed
+buffers), so the hold repair for the SRAM's hold time fills the setup window.
+
+The run ends ``SIGNOFF OPEN cfs_slice (not signed off): 25 passed; open:
+slack, clocks``. The mutants check passed with seven survivors, those listed
+above less 109, which the spread run now catches.
+
+Not done: no ECO has run on this slice (the write link's hold buffers, the
+new clock gates' enables, ``rq_free``'s output, the clock slew at 14 pins);
+why the clock layer setting did not hold is not traced; the top has not been
+built on this slice's views.
