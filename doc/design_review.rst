@@ -773,8 +773,14 @@ slots of the built design.
        reconvergence credit, so the 5% derates act on the whole of both
        clock paths, about 130 ps at the top's latency of 1,300 ps, however
        much of the tree they share. The trial balanced the gates to within
-       16 ps and left the hold at -84.8 ps. Next: delay on the input paths
-       within their setup window, or a shorter clock latency at the top.
+       16 ps and left the hold at -84.8 ps. A probe of delay chains on the
+       input paths showed that they cannot close them alone: each BUFx2
+       costs about 28 ps of setup at SS for 11 ps of hold at FF, and
+       ``request[134]`` reached +24.3 ps of setup and -8 ps of hold with six.
+       The flow's own hold repair inserts nothing there because it weighs
+       the input buffer's worst setup slack (-0.8 ps). Next: the request
+       registers' clock, 168.6 ps after the reference, or a shorter clock
+       latency at the top.
      - runs/top-grt-2.rst, runs/top-cts-s39.rst; no run has checked a fix.
    * - S40
      - Unsteered lines still lost a cycle on bursty data that fits, in about
