@@ -273,6 +273,14 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_DELAY]} {
   eco_report "after the clock delay"
 }
 
+# Hold buffers off setup paths that keep their hold without them where ECO_HOLD_UNBUFFER (a setup
+# goal in ps) is set (flow/common/hold_unbuffer.tcl; hold goal ECO_HOLD_MARGIN)
+if {[env_var_exists_and_non_empty ECO_HOLD_UNBUFFER]} {
+  source $::env(FLOW_COMMON)/hold_unbuffer.tcl
+  hold_unbuffer::run $::env(ECO_HOLD_UNBUFFER) $::env(ECO_HOLD_MARGIN)
+  eco_report "after the hold buffers' removal"
+}
+
 # Repair setup, then hold
 # ECO_SETUP_ARGS adds options to the setup repair. The slice's first ECO stopped in its buffer
 # removal moves, which estimate the new net from the global route's trees: with RSZ-0074 ('found
@@ -283,7 +291,12 @@ set setup_args {}
 if {[env_var_exists_and_non_empty ECO_SETUP_ARGS]} {
   set setup_args $::env(ECO_SETUP_ARGS)
 }
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose {*}$setup_args
+# A stop of the setup repair leaves the moves made so far and says so: in the slice-queue-1 ECO its
+# rebuffer move stopped with RSZ-0074 at a net that it had made itself, which the incremental route
+# had not routed yet (the slice now repairs with -skip_buffering as well)
+if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose {*}$setup_args} message]} {
+  puts "ECO: setup repair STOPPED ($message)"
+}
 # ECO_HOLD_SETUP_MARGIN (ps, default 0) is the setup slack that hold repair may not take: in the
 # check before the top's fourth ECO, hold repair to a 15 ps margin took the setup estimate from
 # +15.2 to +0.7 ps, and the second ECO lost 11.6 ps of setup estimate to its detailed route.
@@ -468,6 +481,57 @@ global_route -end_incremental
 # south channel, and its repairs with 33 to 138 markers (runs/top-eco-4.rst, review row S28). The
 # top's full routes ended with none. Here every signal net loses its wires and gets a guide from
 # the full global route below; the clock nets keep theirs, so the built tree stays as timed.
+# ECO_FULL_ROUTE = 2 takes the wires off the clock nets as well, routes them on the level's
+# CLOCK_ROUTING_LAYERS, and ends with the database of a global route stage (5_1_grt.odb, .sdc), which
+# the flow's own detailed route stage then takes: the slice's ECO routes with the clock nets kept
+# stalled (runs/slice-eco-1.rst), where the flow's own routes from a global route converged.
+if {[env_var_equals ECO_FULL_ROUTE 2]} {
+  set full 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr full
+    }
+  }
+  if {!$full} {
+    utl::error FLW 947 "ECO_FULL_ROUTE: no signal or clock net had wires"
+  }
+  foreach net [$block getNets] {
+    if {[llength [$net getGuides]]} {
+      $net clearGuides
+    }
+  }
+  puts "ECO: full route, wires taken off $full signal and clock nets"
+  if {[env_var_exists_and_non_empty CLOCK_ROUTING_LAYERS]} {
+    set_routing_layers -clock $::env(CLOCK_ROUTING_LAYERS)
+    puts "ECO: clock nets routed on $::env(CLOCK_ROUTING_LAYERS)"
+  }
+  set pin_access_args {}
+  if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} {
+    lappend pin_access_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
+  }
+  if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
+    lappend pin_access_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
+  }
+  pin_access {*}$pin_access_args
+  set grt_args {}
+  if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} {
+    set grt_args $::env(GLOBAL_ROUTE_ARGS)
+  }
+  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt {*}$grt_args
+  if {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_GRT]} {
+    repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+    check_placement -verbose
+  }
+  estimate_parasitics -global_routing
+  eco_report "on the new global route"
+  write_guides $::env(RESULTS_DIR)/route.guide
+  orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+  file copy -force $::env(RESULTS_DIR)/eco_in.sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+  puts "ECO: wrote 5_1_grt.odb for the flow's detailed route"
+  exit 0
+}
+
 if {[env_var_equals ECO_FULL_ROUTE 1]} {
   set full 0
   set kept 0
