@@ -90,3 +90,15 @@ export SKIP_REPORT_METRICS = 1
 export GDS_ALLOW_EMPTY = fakeram.*
 # The partitions' own GDS fill their abstracts in the merged layout.
 export ADDITIONAL_GDS = build/flow/cfs_slice/results/6_final.gds build/flow/cfs_encoder/results/6_final.gds
+
+# The request registers sit on the input budgets' clock: their hold at FF is the 5% early and late
+# derates on about 750 ps of clock latency (the timer gives an input no reconvergence credit; review
+# row S39), -49.3 ps at req_data[133] on the global route of this RTL with the tree balanced within
+# 12 ps there (runs/top-queue-1.rst), while setup kept +119.1 ps. The request gate's branch is put
+# 30 ps ahead of the free port registers (gate_balance.tcl), inside the port skew bar of 47.15 ps.
+export GATE_BALANCE_SKEW = u_request.request_gate.gate -30
+# Global route hook (flow/common/post_global_route.tcl): the constraints read again after the
+# stage's repairs, so that the budgets count from the register nearest the mean on the global
+# route's parasitics, and hold repaired again.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/post_global_route.tcl
+export GRT_HOLD_AGAIN = 1

@@ -150,6 +150,15 @@ namespace eval gate_balance {
             abs([lindex [dict get $gates $parent] 0]) > $goal} {
           continue
         }
+        # GATE_BALANCE_SKEW names gates whose registers are to sit this many ps from the free
+        # port registers instead (pairs of gate name and ps)
+        if {[env_var_exists_and_non_empty GATE_BALANCE_SKEW]} {
+          foreach {skew_gate skew_ps} $::env(GATE_BALANCE_SKEW) {
+            if {[string map {\\ {}} $gate_name] eq $skew_gate} {
+              set offset [expr {$offset - $skew_ps * 1e-12}]
+            }
+          }
+        }
         set count [expr {int(round(-$offset / $step))}]
         if {-$offset < $goal || $count < 1} {
           continue

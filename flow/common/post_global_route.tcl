@@ -53,7 +53,7 @@ if {[env_var_exists_and_non_empty GRT_CLOCK_RECENTRE_UM] || [env_var_exists_and_
   # Read the budgets again and repair hold
   if {[env_var_equals GRT_HOLD_AGAIN 1]} {
     set ::clock_tree_built 1
-    read_sdc $::env(PARTITION_SDC)
+    read_sdc [expr {[env_var_exists_and_non_empty PARTITION_SDC] ? $::env(PARTITION_SDC) : $::env(TOP_SDC)}]
     set_propagated_clock [all_clocks]
     estimate_parasitics -global_routing
     grt_report "with the constraints read again"
@@ -72,5 +72,8 @@ if {[env_var_exists_and_non_empty GRT_CLOCK_RECENTRE_UM] || [env_var_exists_and_
   grt_report after
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
+  # The worst paths, clocks in full, for the stage's record
+  report_checks -path_delay max -format full_clock_expanded -digits 1
+  report_checks -path_delay min -format full_clock_expanded -digits 1
   write_guides $::env(RESULTS_DIR)/route.guide
 }
