@@ -558,6 +558,18 @@ that the stage did not produce the figure.
      - 71,124 cells; whole sign-off run: 25 checks pass, slack (write link
        to the bank SRAMs) and clock slew (63.6 ps) open; port skew and
        input hold met
+   * - `top-queue-1`_
+     - top
+     - detailed route
+     - -123.0
+     - -18,240
+     - -55.9
+     - 0
+     - 0
+     - on slice-queue-1's views; part sign-off run (slack, clocks,
+       electrical): request inputs' hold met (+1.3 ps FF), encoder sample
+       pins' hold, gather and output setup, two slews open; an ECO trial
+       before its route read -55.9 / -30.7 ps
 .. _first-synthesis: first-synthesis.rst
 .. _encoder-place-1: encoder-place.rst
 .. _encoder-place-2: encoder-place.rst
@@ -614,3 +626,4 @@ that the stage did not produce the figure.
 .. _slice-fetch-1: slice-fetch-1.rst
 .. _bench-5: bench-5.rst
 .. _slice-queue-1: slice-queue-1.rst
+.. _top-queue-1: top-queue-1.rst
