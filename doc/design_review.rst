@@ -762,26 +762,29 @@ slots of the built design.
        sinks, 80 buffers): the ring clock's hold is met at global route.
      - runs/top-grt-2.rst.
    * - S39
-     - At the top's global route the registers behind the request gate are
-       clocked 168.6 ps after the input budget's reference register, so the
-       request inputs miss hold by up to 97.2 ps at SS. At the tree stage
-       the gate balance had put the branch +19.9 ps from the ten free port
-       registers.
+     - At the top's global route the request inputs missed hold: by up to
+       97.2 ps at SS on the former slice's views, where the request gate's
+       branch came 168.6 ps after the input budget's reference register, and
+       by 49.3 ps at FF on this RTL with every branch within 12 ps of the
+       mean clock arrival.
      - serious
-     - Open. A tree-stage trial (gates moved onto the register tree,
-       ``gate_tree.tcl``) found the cause: the timer gives an input path no
-       reconvergence credit, so the 5% derates act on the whole of both
-       clock paths, about 130 ps at the top's latency of 1,300 ps, however
-       much of the tree they share. The trial balanced the gates to within
-       16 ps and left the hold at -84.8 ps. A probe of delay chains on the
-       input paths showed that they cannot close them alone: each BUFx2
-       costs about 28 ps of setup at SS for 11 ps of hold at FF, and
-       ``request[134]`` reached +24.3 ps of setup and -8 ps of hold with six.
-       The flow's own hold repair inserts nothing there because it weighs
-       the input buffer's worst setup slack (-0.8 ps). Next: the request
-       registers' clock, 168.6 ps after the reference, or a shorter clock
-       latency at the top.
-     - runs/top-grt-2.rst, runs/top-cts-s39.rst; no run has checked a fix.
+     - Mended in part. The cause is the derates: the timer gives an input
+       path no reconvergence credit, so the 5% early and late derates act on
+       the whole of both clock paths (about 75 ps at FF at the top's
+       latency), however much of the tree they share. Delay chains on the
+       input paths cannot close them alone (each BUFx2 costs about 28 ps of
+       setup at SS for 11 ps of hold at FF), and the flow's hold repair
+       inserts nothing where the input buffer's other loads lack setup
+       slack. The gate balance now puts the request gate's branch 30 ps ahead
+       of the free port registers (``GATE_BALANCE_SKEW``, inside the port
+       skew bar), and the routed top-queue-1 meets the request inputs' hold
+       at every corner (+1.3 ps at FF). The same derates leave the encoder's
+       sample pins at -55.9 ps of hold at FF on that top (-30.7 ps after an
+       ECO trial's repair); the top's clock latency (about 1,270 ps at SS,
+       set by the partitions' insertion delays) is the larger lever, and is
+       not changed.
+     - runs/top-grt-2.rst, runs/top-cts-s39.rst, runs/top-queue-1.rst
+       (part sign-off run on the routed top).
    * - S40
      - Unsteered lines still lost a cycle on bursty data that fits, in about
        one event in 200 whose runs of 8 start narrow (issue 26): all four
@@ -836,6 +839,41 @@ slots of the built design.
        slice-queue-1 the budgets moved by about 65 ps there. The clock layer
        setting (``pre_global_route.tcl``, M4 to M6) did not take hold: the
        routed slice-queue-1 still has 31.3 of 60.0 mm of clock wire on M2 and
-       M3, not traced. The hook's clock repairs are off (they stopped the
-       hold repair).
+       M3. Traced as far as the global router: in the slice ECO's global
+       route database the block's clock layer range reads M4 to M6, yet the
+       guides of its 2,460 clock nets span 11.9, 30.4 and 28.3 mm on M1, M2
+       and M3 against 19.6, 15.2 and 3.1 mm on M4 to M6 (guide extents), so
+       the global router does not apply the range to these nets; why is not
+       known. The hook's clock repairs are off (they stopped the hold
+       repair).
      - runs/slice-fetch-1.rst, runs/slice-queue-1.rst.
+   * - S43
+     - Hold buffers of the flow's tree-stage and global-route repairs stay
+       where the routed clocks no longer need them: in slice-queue-1 the
+       worst setup path (-51.5 ps) ran from ``wl_data_pin[1]`` through eleven
+       of them to bank 4's SRAM, while every load of that pin register kept
+       127 ps of hold or more at FF.
+     - serious
+     - ``hold_unbuffer.tcl`` (``ECO_HOLD_UNBUFFER`` in ``eco.tcl``) takes
+       hold buffers off paths under a setup goal where every former load
+       keeps the hold margin at both corners, and puts a buffer back
+       otherwise: on sign-off's parasitics 26 came out and setup went from
+       -51.5 to -15.0 ps before the setup repair.
+     - runs/slice-eco-2.rst.
+   * - S44
+     - An ECO that routes every net again from a new global route, without
+       the global route stage's own repairs, routes the slice worse than the
+       flow: the first slice ECO's clock recentre had moved 24 leaf clock
+       buffers into the 16 um channel at bank 4's read pins (five read nets
+       round detours of 270 to 415 um, setup -428 ps at SS); without the
+       recentre, 21 nets still grew by over 100 um (bank 4's read nets, the
+       decoders' inputs, the window registers' leaf clock nets) and sign-off
+       read setup -210.7 ps, hold -115.4 ps and slew 731 ps.
+     - serious
+     - Neither ECO route is kept; slice-queue-1 stays the slice of record.
+       The ECO session's own timing on the new global route (-269.5 ps
+       setup, -141.8 ps hold) had shown it before the detailed route. An ECO
+       route is to be judged at its global route, and a full one needs the
+       stage's slew, capacitance and timing repairs after it. No check keeps
+       an ECO's moved cells out of the channels at the bank SRAMs' pins.
+     - runs/slice-eco-2.rst.

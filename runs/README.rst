@@ -570,6 +570,17 @@ that the stage did not produce the figure.
        electrical): request inputs' hold met (+1.3 ps FF), encoder sample
        pins' hold, gather and output setup, two slews open; an ECO trial
        before its route read -55.9 / -30.7 ps
+   * - `slice-eco-2`_
+     - slice
+     - ECO, sign-off
+     - -210.7
+     - -31,610
+     - -115.4
+     - 0
+     - 0
+     - hold buffers off (setup -51.5 to -15.0 ps on sign-off's parasitics),
+       every net routed again without the stage's repairs: worse than
+       slice-queue-1, not kept (SIGNOFF FAIL, electrical)
 .. _first-synthesis: first-synthesis.rst
 .. _encoder-place-1: encoder-place.rst
 .. _encoder-place-2: encoder-place.rst
@@ -627,3 +638,4 @@ that the stage did not produce the figure.
 .. _bench-5: bench-5.rst
 .. _slice-queue-1: slice-queue-1.rst
 .. _top-queue-1: top-queue-1.rst
+.. _slice-eco-2: slice-eco-2.rst
