@@ -108,8 +108,16 @@ Detailed route
 The flow's detailed route of the second tree's global route at 8 threads
 (``do-5_2_route``, beside the slice's ECO session): 3,188 violations after the
 first pass, 413, 259, then down to 1, 1 and 0; 34 minutes, 30.7 GB. Fill and
-finish followed (``do-finish``; the static IR report read a 1.29% drop). The
-merged GDS is not written yet: it takes the slice's final GDS.
+finish followed (``do-finish``; the flow's static IR report read a 1.29%
+drop), and the GDS merged with slice-queue-1's and encoder-scan-1's
+(``do-gds``).
+
+.. image:: ../doc/images/top_queue1.png
+   :width: 700
+   :alt: Routed top-queue-1, M2 to M7
+
+The routed top (818.6 x 409.3 um, M2 to M7 shown, ``scripts/layout_image.py``
+on its merged GDS).
 
 Sign-off timing on the slice-queue-1 views
 ------------------------------------------
